@@ -483,8 +483,16 @@ or offers a transfer. Outside neighbours see the ports close at a ``clk`` or
        other ports continues.
 
 40 ns covers the two-flop synchroniser of each reset in its own domain and its
-copy in the other domain, four cycles of the slower clock. The first access
-after a reset may start in the first cycle after the release.
+copy in the other domain, four cycles of the slower clock.
+
+The first transfer after a reset may start in the first cycle after the
+release. After ``preset_n`` that APB access is carried out. After ``rst_n``
+the APB side still sees the ``clk`` side in reset until the release has
+crossed back, so an access that starts in the first two ``pclk`` cycles after
+``rst_n`` rises ends with ``apb_pslverr``, and one that starts 40 ns or more
+after it is carried out. ``CTRL.ENABLE`` is 0 after ``rst_n``, so
+``wi_ready`` stays low until it is written, and a work item offered in the
+first cycle after the release waits for it.
 
 Sustained workload
 ------------------

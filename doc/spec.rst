@@ -292,7 +292,7 @@ mq_id          out 24
 mq_error_meshlet out 1
 slot_complete  out 8
 slot_error     out 8
-release        in  1     From mfe_tri_seq: free the oldest slot and region
+slot_release   in  1     From mfe_tri_seq: free the oldest slot and region
 culled_event   out 1
 vertex_error   out 1     Event for STATUS.VERTEX_ERROR
 busy           out 1
@@ -376,7 +376,7 @@ after its index read, against the bound of 8. Each conflict adds a cycle for the
 The local index checks against ``vertex_count`` are made at ``e0``. The slot
 and region are released when the meshlet's last pair leaves the window.
 
-Ports: ``mq_*``, ``slot_complete``, ``slot_error``, ``release`` with
+Ports: ``mq_*``, ``slot_complete``, ``slot_error``, ``slot_release`` with
 ``mfe_gather``; ``region_complete``, ``region_error`` and ``row_*`` with
 ``mfe_index_pack``; ``index_ce``, ``index_we``, ``index_addr[5:0]``,
 ``index_wdata[255:0]``, ``index_rdata[255:0]`` to the index SRAM;
@@ -492,3 +492,62 @@ facing west toward the sequencer. East band: window registers, packer and
 output registers. South third: the queue SRAM, flush with the south edge west
 of center, pins facing east, with the cull pipes and ``mfe_cfg`` beside it.
 ``mfe_apb`` is at the north edge by its pins.
+
+Protocol models
+---------------
+
+The gather and sequencing path was model-checked in Murphi (``make model``,
+rumur) before its RTL. Both models run at the smallest sizes at which requests
+collide, and each rule that they check has a configuration that breaks it.
+``model/murphi/runs.txt`` lists the configurations and the outcome that each
+must give.
+
+``gather.m`` models the messages: slot allocation in rotation, the list read
+and its buffer credit, grouping of local indices into line reads, free IDs and
+the ID table, returns in any order across IDs, the in-order R channel with its
+head-of-line stall, bank writes and completion, the sequencer's reads and
+release, and one main reset at any point. It runs with two slots, two IDs, two
+local indices, two lanes and an R channel of two beats, and again with three
+slots, one ID and one beat, where the list credit matters. It checks that no
+bank write reaches a slot that is not filling, that every read returns the
+vertex of its own meshlet, that meshlets start in order, that no beat arrives
+for an ID with no read outstanding, and that nothing deadlocks.
+
+``seq.m`` models the sequencer cycle by cycle: two slots refilled as soon as
+they are released, a window of two entries with two corners each, two banks
+with one-cycle reads and the grant registers, in-order packing, and the output
+register with its two-entry skid buffer and registered credit, under a free
+``tri_ready``. It checks order, loss and repetition of pairs, the data of
+every corner, reads of released slots and skid overflow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 44 28
+
+   * - Configuration
+     - What the model shows
+     - Test
+   * - Lane check off
+     - Two local indices that name one record share a lane, one is never
+       written, and the slot never completes (deadlock).
+     - bench ``dup_index``
+   * - L1 not reset with the block
+     - A beat of a read issued before the reset arrives afterwards.
+     - bench ``reset_main``
+   * - List read without buffer credit
+     - A list beat waits at the head of the R channel for a buffer entry, the
+       vertex beats behind it cannot free their IDs, and grouping waits for an
+       ID (deadlock).
+     - bench ``workload`` and ``unaligned`` with several list lines in flight
+   * - Reuse of reads across entries
+     - A later meshlet in a reused slot leaves with an earlier meshlet's
+       vertex.
+     - bench ``slot_reuse``
+   * - Output register loaded on last cycle's ready
+     - The register reloads while ``tri_ready`` is low and a pair is lost.
+     - bench ``ready_random``
+
+The models leave out the data width, addresses and line geometry, the
+triangle-list reads through ``mfe_index_pack``, the four-group limit of grouping (one group is open
+at a time), error responses, and the APB side. ``seq.m`` fills a slot in one
+step. Runs take about a minute in all, the sequencer model most of it.
