@@ -203,8 +203,12 @@ mfe_cull
 Deals meshlets round-robin to ``CULL_PIPES`` copies of ``mfe_cull_pipe`` and
 collects the results in the same order. Each pipe is one ``mfe_fma32``
 (latency 5, one operation a cycle) driven by a fixed 32-slot schedule of the
-31 operations that the interface note defines. The longest chains are five
-dependent operations, 25 cycles, so they fit in one schedule. One pipe tests a
+31 operations that the interface note defines. The clock-gated operand
+register adds a cycle, so a dependent operation issues six slots after the
+one it needs. The longest chain (``vx``, ``l0``, ``l1``, ``l``, ``q``, ``p``)
+takes slots 0, 6, 12, 18, 24 and 30, and one slot of the 32 is spare. The last
+six operations return during the first six slots of the next meshlet, which
+write only temporaries that are free by then. One pipe tests a
 meshlet every 32 cycles, two every 16, three about every 11. A bypass meshlet
 takes its turn without a test and is never culled.
 
