@@ -1,0 +1,127 @@
+// R input register, its skid buffer and the hand-off of each beat by ID.
+module mfe_r_in (
+    input  wire         clk,
+    input  wire         reset_n,
+    input  wire         axi_rvalid,
+    output wire         axi_rready,
+    input  wire [511:0] axi_rdata,
+    input  wire [5:0]   axi_rid,
+    input  wire [1:0]   axi_rresp,
+    input  wire         axi_rlast,
+    output wire [511:0] beat_data,
+    output wire [1:0]   beat_resp,
+    output wire [5:0]   beat_id,
+    output wire         desc_valid,
+    input  wire         desc_ready,
+    output wire         list_valid,
+    input  wire         list_ready,
+    output wire         index_valid,
+    input  wire         index_ready,
+    output wire         vertex_valid,
+    output reg          id_error
+);
+
+    // INPUT REGISTER
+    reg         ready_q;
+    reg         input_valid_q;
+    reg [519:0] input_beat_q;
+
+    // SKID BUFFER
+    reg [1:0]   fill_q;
+    reg         skid_empty_q;                  // selects the head for all 520 bits
+    reg         write_pointer_q;
+    reg         read_pointer_q;
+    reg [519:0] entry_beat_q [0:1];
+    reg [4:0]   entry_class_q [0:1];
+
+    // CAPTURE
+    // Only the capture mux stands before the input register, since the
+    // read data arrives late in the cycle. axi_rlast is not used.
+    wire capture = axi_rvalid & axi_rready;
+
+    always @(posedge clk) begin
+        if (capture)
+            input_beat_q <= {axi_rid, axi_rresp, axi_rdata};
+    end
+
+    // CLASS
+    // One bit each for descriptor, list, index, vertex and any other ID,
+    // decoded from the input register and kept with the skid entries.
+    wire [5:0] input_id = input_beat_q[519:514];
+    wire [4:0] input_class;
+
+    assign input_class[0] = input_id == 6'd0;
+    assign input_class[1] = input_id == 6'd1;
+    assign input_class[2] = input_id == 6'd2;
+    assign input_class[3] = input_id[5];
+    assign input_class[4] = ~input_id[5] & (input_id[4:2] != 3'd0 | input_id[1:0] == 2'd3);
+
+    // HEAD BEAT
+    // With the skid buffer empty the input register itself is the head, so a
+    // beat is offered in the cycle after its capture edge.
+    wire skid_empty = skid_empty_q;
+    wire head_valid = ~skid_empty | input_valid_q;
+    wire [519:0] head_beat = skid_empty ? input_beat_q : entry_beat_q[read_pointer_q];
+    wire [4:0] head_class = skid_empty ? input_class : entry_class_q[read_pointer_q];
+
+    wire stalled = (head_class[0] & ~desc_ready) | (head_class[1] & ~list_ready) | (head_class[2] & ~index_ready);
+    wire taken = head_valid & ~stalled;
+
+    // SKID CONTROL
+    // The input register never holds: its beat is taken as the head or goes
+    // into the skid buffer at the next edge.
+    wire pop = ~skid_empty & taken;
+    wire push = input_valid_q & ~(skid_empty & taken);
+    wire [1:0] fill_next = fill_q + {1'b0, push} - {1'b0, pop};
+
+    // The next ready counts a beat at this edge whenever ready is high, so
+    // axi_rvalid stays out of the ready path. After a stall the ready falls
+    // for a cycle until the skid buffer is empty again, which restores the
+    // path from the input register to the consumers.
+    wire ready_next = fill_next == 2'd0 | (fill_next == 2'd1 & ~ready_q);
+
+    always @(posedge clk) begin
+        if (!reset_n) begin
+            ready_q <= 1'b0;
+            input_valid_q <= 1'b0;
+            fill_q <= 2'd0;
+            skid_empty_q <= 1'b1;
+            write_pointer_q <= 1'b0;
+            read_pointer_q <= 1'b0;
+            id_error <= 1'b0;
+        end else begin
+            ready_q <= ready_next;
+            input_valid_q <= capture;
+            fill_q <= fill_next;
+            skid_empty_q <= fill_next == 2'd0;
+            if (push)
+                write_pointer_q <= ~write_pointer_q;
+            if (pop)
+                read_pointer_q <= ~read_pointer_q;
+            id_error <= head_valid & head_class[4];
+        end
+    end
+
+    // SKID ENTRIES
+    // The ready rule never lets a beat wait in the input register while both
+    // entries are full, so the entry at the write pointer is free whenever
+    // the input register holds a beat. Writing it then, taken or not, keeps
+    // the consumer readies off the load enables of the 520 bits.
+    always @(posedge clk) begin
+        if (input_valid_q) begin
+            entry_beat_q[write_pointer_q] <= input_beat_q;
+            entry_class_q[write_pointer_q] <= input_class;
+        end
+    end
+
+    // OUTPUTS
+    assign axi_rready = ready_q & reset_n;
+    assign beat_data = head_beat[511:0];
+    assign beat_resp = head_beat[513:512];
+    assign beat_id = head_beat[519:514];
+    assign desc_valid = head_valid & head_class[0];
+    assign list_valid = head_valid & head_class[1];
+    assign index_valid = head_valid & head_class[2];
+    assign vertex_valid = head_valid & head_class[3];
+
+endmodule
