@@ -277,8 +277,10 @@ Read IDs
 
 Reads on one ID must return in issue order, as AXI4 requires, and reads on
 different IDs may return in any order. The block keeps at most one read
-outstanding on each of IDs 32 to 63, and can take a beat on every cycle. A beat on an ID that has no read outstanding is
-discarded and sets ``STATUS.ID_ERROR``. ``rst_n`` is also the reset of the
+outstanding on each of IDs 32 to 63, and can take a beat on every cycle. A beat on an ID that is never issued (3 to 31), or on ID 0 or
+one of IDs 32 to 63 with no read outstanding, is discarded and sets
+``STATUS.ID_ERROR``. Beats on IDs 1 and 2 must answer a read; the block does
+not check them. ``rst_n`` is also the reset of the
 L1's read port, so no beat of a read issued before a main reset may arrive
 after it. The integration notes repeat this rule.
 
@@ -384,7 +386,8 @@ APB registers
 -------------
 
 Every access takes at least four ``pclk`` cycles, because it crosses to
-``clk`` and back. An access to an address not listed, a write to a read-only
+``clk`` and back, except one that the APB side ends with ``apb_pslverr`` on
+its own because the ``clk`` side is in reset, which takes three. An access to an address not listed, a write to a read-only
 register, a write to a state register while ``CTRL.ENABLE`` is 1 or
 ``STATUS.BUSY`` is 1, and any access while the ``clk`` side is in reset end
 with ``apb_pslverr`` high, ``apb_prdata`` zero and no change. State registers

@@ -94,6 +94,7 @@ out_valid      out 1     Work item to mfe_desc_fetch
 out_ready      in  1
 out_data       out 64
 accept_event   out 1     One cycle for each work item accepted (MESHLETS)
+busy           out 1     A work item is held
 ============== === ===== ============================================
 
 mfe_desc_fetch
@@ -119,11 +120,14 @@ Row bits  Field
 ========= ==================================================
 
 Meshlet ID bits [23:18] do not fit and wait in a 64 x 6 register array beside
-the SRAM, indexed like the rows. The descriptor half is selected by address
-bit 5, which waits in the same array. The SRAM port is shared between row
-writes and row reads; writes win, since a returned beat cannot wait long in
-``mfe_r_in``. The head row is read one cycle ahead and presented to
-``mfe_cull`` as ``sphere``, ``cone``, ``bypass`` and ``side``.
+the SRAM, indexed like the rows. Between issue and return, ID bits [17:0] and
+address bit 5, which selects the descriptor half, wait in an eight-entry
+pending array, so at most eight descriptor reads are outstanding. The SRAM
+port is shared between row writes and row reads. Writes win, and a row is
+reserved when its read is issued, so a descriptor beat never waits and
+``r_ready`` is always 1. The head row goes to ``mfe_cull`` straight from the
+SRAM outputs as ``sphere``, ``cone``, ``bypass`` and ``side``. A beat on ID 0
+with no read outstanding is dropped with ``id_error``.
 
 ============== === ===== ============================================
 Port           Dir Width Use
@@ -153,6 +157,7 @@ out_bypass     out 1
 out_side       out 104
 desc_error     out 1     One-cycle events for STATUS and ERRORS
 count_error    out 1
+id_error       out 1     Beat on ID 0 with no read outstanding
 busy           out 1     Reads outstanding or rows queued
 ============== === ===== ============================================
 

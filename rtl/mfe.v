@@ -153,6 +153,7 @@ module mfe #(
     wire         desc_error;
     wire         count_error;
     wire         desc_id_error;
+    wire         fill_id_error;
     wire         desc_busy;
 
     mfe_desc_fetch u_desc_fetch (
@@ -401,6 +402,7 @@ module mfe #(
         .write_slot   (write_slot),
         .write_count  (write_count),
         .write_error  (write_error),
+        .id_error     (fill_id_error),
         .bank_we      (bank_we),
         .bank_waddr   (bank_waddr),
         .bank_wdata   (bank_wdata)
@@ -580,7 +582,7 @@ module mfe #(
         .index_error        (index_error),
         .vertex_error       (vertex_error),
         .range_error        (range_error),
-        .id_error           (r_id_error | desc_id_error),
+        .id_error           (r_id_error | desc_id_error | fill_id_error),
         .unit_busy          ({gather_busy, desc_busy, wi_busy}),
         .cfg_enable         (cfg_enable),
         .cfg_frustum_enable (cfg_frustum_enable),
