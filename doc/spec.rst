@@ -178,6 +178,9 @@ mfe_r_in
 ~~~~~~~~
 
 The R input register, captured at edge ``n``, and a two-entry skid buffer.
+The input register loads on every edge and a valid bit marks the edges at
+which a beat was taken, so ``beat_*`` mean nothing while no valid output is
+high.
 ``axi_rready`` is a register taken from the skid fill level and ANDed with
 ``reset_n``. The head beat is decoded by ID in the cycle after the input edge:
 ID 0 to ``mfe_desc_fetch``, ID 1 to ``mfe_index_pack``, ID 2 to
@@ -237,7 +240,8 @@ region, both taken in rotation (slot ``k mod 8`` and region ``k mod 5`` for the
    line, number of lines, number of rows ``ceil(3T/32)``) and issues one read
    on ID 1 for each line of the triangle list.
 2. It issues one read on ID 2 for each line of the vertex-index list, each only
-   while one of the four entries of its list buffer is free. Lines of later
+   while one of the eight entries of its list buffer is free. The credit is
+   counted per entry, and a read is issued only with an entry reserved for it. Lines of later
    meshlets may follow as the buffer drains. Beats on ID 2 return in order.
 3. It takes two local indices a cycle from the list buffer and groups them by
    vertex-record line. Up to four groups are open. A local index joins an open
@@ -315,6 +319,8 @@ each list so that it starts at byte 0 of its region: it keeps the previous
 beat and forms each pair of rows from the two beats shifted by the job's
 offset. The rows go to ``mfe_tri_seq`` as write requests, one a cycle when
 granted, and a region is complete after the edge of its last row write. It
+takes the next line at the edge at which its last pending row loads, since
+that row is rotated out of the held beats before they shift, and otherwise
 stalls ``list_ready`` while it holds rows not yet written. A response error
 on any line of a job sets the region's error flag.
 
@@ -356,7 +362,14 @@ Starts the meshlet at the head of the meshlet queue when its slot and region
 are complete (an error meshlet at once), and reads its triangle list in pairs.
 It owns the index SRAM port, gives its own row reads priority and grants
 ``mfe_index_pack`` the free cycles. Two rows of the current region wait in a
-row buffer, and the next row is read as soon as one is used up.
+row buffer, and the next row is read as soon as one is used up. Only the
+``ceil(3T/32)`` rows that the list fills are read. Once the current meshlet
+has read its last row, row 0 of the next one is read ahead and waits on the
+SRAM outputs, so the next meshlet's first pair follows its last pair with no
+gap. A gap remains only after an error meshlet, after a meshlet of fewer than
+three pairs, or when the next meshlet completes late. The read ahead relies on
+the index SRAM holding its read data through write cycles, as its model
+does.
 
 A window of ``WINDOW`` entries holds the pairs whose vertices are being read.
 Each entry has six corner places with the local index, bank, a first-use flag
@@ -409,7 +422,8 @@ mfe_tri_pack
 Muxes the chosen entry's six registers onto the pair, zeroes the second
 triangle when ``pack_second`` is 0 and everything when ``pack_zero`` is 1, and
 loads the east output register. ``tri_ready`` drives that register's load
-enable directly. A two-entry skid buffer behind it takes the pair already on
+enable directly. Registered ``pair_event`` and ``last_pair_event`` report
+each transfer to ``mfe_cfg`` one cycle after it. A two-entry skid buffer behind it takes the pair already on
 its way, and the registered fill level is ``pack_ready``. ``tri_valid`` is
 ANDed with ``reset_n``.
 
@@ -423,7 +437,13 @@ and toggles an acknowledge. ``mfe_apb`` sees the synchronised acknowledge and
 ends the access with ``apb_pready``. Held data is stable for the whole
 handshake, so only the toggles pass through synchronisers. ``mfe_cfg`` holds
 every register and counter, takes the event inputs of the units, and drives
-the ``cfg_*`` outputs. ``busy`` is the OR of the units' busy outputs.
+the ``cfg_*`` outputs. BUSY comes from a 7-bit count of meshlets in flight,
+raised by ``accept_event`` and lowered by ``culled_event`` and by
+``last_pair_event`` from ``mfe_tri_pack``, ORed with the units' busy outputs
+for reads outstanding. At most 85 meshlets are in flight: 3 in
+``mfe_wi_in``, 65 in the descriptor queue, two for each cull pipe and 11 from
+the meshlet queue to the east port. Each event passes an input register, so
+BUSY falls at the third edge after the last pair's transfer.
 
 Reset of one side alone: the synchronised main reset, carried into ``pclk`` by
 a synchroniser, ends any access on the APB side with ``apb_pslverr`` and
@@ -448,7 +468,7 @@ mfe_reset_sync      two flops, synchronous assertion      clk, reset_in_n, reset
 The macros' behavioural models are ``tb/models/fakeram7_64x256.v`` and
 ``tb/models/fakeregfile_64x64.v``, with the LEF's ports. A read returns the
 word at the address captured at the edge, from the cycle after it, and holds
-it until the next read. A read and a write of one address at the same edge
+it until the next read, through write cycles too. A read and a write of one address at the same edge
 never happen in this design.
 
 Memories
@@ -478,8 +498,16 @@ so a neighbour never sees a handshake change between clock edges. The minimum
 reset length of 40 ns is four ``pclk`` cycles, enough for both synchronisers
 and the copy of each reset in the other domain.
 
-Clock gates gate the bank-side write registers, the window registers and the
-FMA operand registers. Their test enable is ``scan_en``.
+ASAP7 has no flop with an enable, so every wide register that holds its value
+is clock gated instead of paying an enable multiplexer: the bank-side write
+registers, the window registers, the FMA operand registers, and the list
+buffer entries, slot records, group places, meshlet queue and ID table
+entries of the gather path, the skid entries of the R, AR and work-item
+paths, the descriptor fetch's pending entries, the state words of
+``mfe_cfg`` and the cull pipes' meshlet, temporary and result registers. Port
+registers are never gated, so that their
+clock arrives with the rest of the tree. The test enable of every gate is
+``scan_en``.
 
 Scan
 ----

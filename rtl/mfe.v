@@ -87,6 +87,7 @@ module mfe #(
     mfe_wi_in u_wi_in (
         .clk          (clk),
         .reset_n      (reset_n),
+        .scan_en      (scan_en),
         .wi_valid     (wi_valid),
         .wi_ready     (wi_ready),
         .wi_data      (wi_data),
@@ -114,6 +115,7 @@ module mfe #(
     mfe_r_in u_r_in (
         .clk          (clk),
         .reset_n      (reset_n),
+        .scan_en      (scan_en),
         .axi_rvalid   (axi_rvalid),
         .axi_rready   (axi_rready),
         .axi_rdata    (axi_rdata),
@@ -159,6 +161,7 @@ module mfe #(
     mfe_desc_fetch u_desc_fetch (
         .clk         (clk),
         .reset_n     (reset_n),
+        .scan_en     (scan_en),
         .in_valid    (item_valid),
         .in_ready    (item_ready),
         .in_data     (item_data),
@@ -270,6 +273,7 @@ module mfe #(
     mfe_gather u_gather (
         .clk                 (clk),
         .reset_n             (reset_n),
+        .scan_en             (scan_en),
         .in_valid            (tested_valid),
         .in_ready            (tested_ready),
         .in_culled           (tested_culled),
@@ -326,6 +330,7 @@ module mfe #(
     mfe_ar_arb u_ar_arb (
         .clk             (clk),
         .reset_n         (reset_n),
+        .scan_en         (scan_en),
         .desc_ar_valid   (desc_ar_valid),
         .desc_ar_ready   (desc_ar_ready),
         .desc_ar_addr    (desc_ar_addr),
@@ -357,6 +362,7 @@ module mfe #(
     mfe_index_pack u_index_pack (
         .clk                 (clk),
         .reset_n             (reset_n),
+        .scan_en             (scan_en),
         .job_valid           (job_valid),
         .job_ready           (job_ready),
         .job_region          (job_region),
@@ -431,6 +437,7 @@ module mfe #(
     ) u_tri_seq (
         .clk               (clk),
         .reset_n           (reset_n),
+        .scan_en           (scan_en),
         .mq_valid          (mq_valid),
         .mq_ready          (mq_ready),
         .mq_slot           (mq_slot),
@@ -496,6 +503,8 @@ module mfe #(
 
     // READ CROSSBAR AND PACKER
     wire [384*WINDOW-1:0] window_data;
+    wire                  pair_event;
+    wire                  last_pair_event;
 
     mfe_read_xbar #(
         .WINDOW (WINDOW)
@@ -512,19 +521,22 @@ module mfe #(
     mfe_tri_pack #(
         .WINDOW (WINDOW)
     ) u_tri_pack (
-        .clk         (clk),
-        .reset_n     (reset_n),
-        .window_data (window_data),
-        .pack_valid  (pack_valid),
-        .pack_entry  (pack_entry),
-        .pack_tag    (pack_tag),
-        .pack_second (pack_second),
-        .pack_zero   (pack_zero),
-        .pack_ready  (pack_ready),
-        .tri_valid   (tri_valid),
-        .tri_ready   (tri_ready),
-        .tri_data    (tri_data),
-        .tri_tag     (tri_tag)
+        .clk             (clk),
+        .reset_n         (reset_n),
+        .scan_en         (scan_en),
+        .window_data     (window_data),
+        .pack_valid      (pack_valid),
+        .pack_entry      (pack_entry),
+        .pack_tag        (pack_tag),
+        .pack_second     (pack_second),
+        .pack_zero       (pack_zero),
+        .pack_ready      (pack_ready),
+        .tri_valid       (tri_valid),
+        .tri_ready       (tri_ready),
+        .tri_data        (tri_data),
+        .tri_tag         (tri_tag),
+        .pair_event      (pair_event),
+        .last_pair_event (last_pair_event)
     );
 
     // REGISTERS
@@ -559,12 +571,10 @@ module mfe #(
         .response_error     (response_error)
     );
 
-    // A pair is counted at its transfer on the east port.
-    wire pair_event = tri_valid & tri_ready;
-
     mfe_cfg u_cfg (
         .clk                (clk),
         .reset_n            (reset_n),
+        .scan_en            (scan_en),
         .apb_reset_n        (apb_reset_n),
         .main_reset_copy_n  (main_reset_copy_n),
         .request_toggle     (request_toggle),
@@ -577,6 +587,7 @@ module mfe #(
         .accept_event       (accept_event),
         .culled_event       (culled_event),
         .pair_event         (pair_event),
+        .last_pair_event    (last_pair_event),
         .desc_error         (desc_error),
         .count_error        (count_error),
         .index_error        (index_error),

@@ -2,6 +2,7 @@
 module mfe_ar_arb (
     input  wire        clk,
     input  wire        reset_n,
+    input  wire        scan_en,
     input  wire        desc_ar_valid,
     output wire        desc_ar_ready,
     input  wire [39:0] desc_ar_addr,
@@ -25,7 +26,7 @@ module mfe_ar_arb (
     reg [1:0]  fill_q;
     reg        write_pointer_q;
     reg        read_pointer_q;
-    reg [48:0] entry_q [0:1];
+    wire [48:0] entry [0:1];
 
     // OUTPUT REGISTER
     reg        out_valid_q;
@@ -70,14 +71,31 @@ module mfe_ar_arb (
         end
     end
 
-    always @(posedge clk) begin
-        if (push)
-            entry_q[write_pointer_q] <= request;
-    end
+    genvar k;
+
+    generate
+        for (k = 0; k < 2; k = k + 1) begin : skid_entry
+            wire       entry_clk;
+            reg [48:0] request_q;
+
+            mfe_clock_gate u_clock_gate (
+                .clk         (clk),
+                .enable      (push & (write_pointer_q == k)),
+                .test_enable (scan_en),
+                .gated_clk   (entry_clk)
+            );
+
+            always @(posedge entry_clk) begin
+                request_q <= request;
+            end
+
+            assign entry[k] = request_q;
+        end
+    endgenerate
 
     always @(posedge clk) begin
         if (pop)
-            out_request_q <= entry_q[read_pointer_q];
+            out_request_q <= entry[read_pointer_q];
     end
 
     // PORT

@@ -2,6 +2,7 @@
 module mfe_cfg (
     input  wire         clk,
     input  wire         reset_n,
+    input  wire         scan_en,
     input  wire         apb_reset_n,           // synchronised APB reset, on pclk
     input  wire         main_reset_copy_n,     // main reset as seen on pclk
     input  wire         request_toggle,
@@ -14,6 +15,7 @@ module mfe_cfg (
     input  wire         accept_event,
     input  wire         culled_event,
     input  wire         pair_event,
+    input  wire         last_pair_event,       // last pair of a meshlet sent
     input  wire         desc_error,
     input  wire         count_error,
     input  wire         index_error,
@@ -113,6 +115,7 @@ module mfe_cfg (
     reg accept_q;
     reg culled_q;
     reg pair_q;
+    reg last_pair_q;
     reg desc_error_q;
     reg count_error_q;
     reg index_error_q;
@@ -126,6 +129,7 @@ module mfe_cfg (
             accept_q <= 1'b0;
             culled_q <= 1'b0;
             pair_q <= 1'b0;
+            last_pair_q <= 1'b0;
             desc_error_q <= 1'b0;
             count_error_q <= 1'b0;
             index_error_q <= 1'b0;
@@ -137,6 +141,7 @@ module mfe_cfg (
             accept_q <= accept_event;
             culled_q <= culled_event;
             pair_q <= pair_event;
+            last_pair_q <= last_pair_event;
             desc_error_q <= desc_error;
             count_error_q <= count_error;
             index_error_q <= index_error;
@@ -147,9 +152,25 @@ module mfe_cfg (
         end
     end
 
+    // MESHLETS IN FLIGHT
+    // A meshlet leaves when it is culled or its last pair is sent, error
+    // meshlets included. At most 85 are in flight: 3 in mfe_wi_in, 65 in the
+    // queue, 6 in three cull pipes and 11 from the meshlet queue to the east
+    // port, so 7 bits are enough.
+    reg [6:0] in_flight_q;
+
+    always @(posedge clk) begin
+        if (!reset_n)
+            in_flight_q <= 7'd0;
+        else
+            in_flight_q <= in_flight_q + {6'd0, accept_q} - {6'd0, culled_q} - {6'd0, last_pair_q};
+    end
+
+    wire busy = (in_flight_q != 7'd0) | busy_q;
+
     // WRITE CHECK
     reg  [2:0] ctrl_bits_q;                    // CONE, FRUSTUM, ENABLE
-    wire       locked = ctrl_bits_q[0] | busy_q;
+    wire       locked = ctrl_bits_q[0] | busy;
     wire       mode_change = request_wdata[2:1] != ctrl_bits_q[2:1];
 
     wire refused = ~mapped_q
@@ -205,11 +226,12 @@ module mfe_cfg (
     end
 
     // STATE REGISTERS
-    // No reset: they keep their values through a main reset.
-    reg [31:0] base_low_q [0:2];               // VI, TRI, VB base bits [31:0]
-    reg [7:0]  base_high_q [0:2];              // bits [39:32]
-    reg [31:0] camera_q [0:2];
-    reg [31:0] plane_q [0:23];
+    // No reset: they keep their values through a main reset. Each 32-bit
+    // word has a clock gate of its own.
+    wire [31:0] base_low [0:2];                // VI, TRI, VB base bits [31:0]
+    reg  [7:0]  base_high_q [0:2];             // bits [39:32]
+    wire [31:0] camera [0:2];
+    wire [31:0] plane [0:23];
 
     wire state_write = write_done & state_register_q;
 
@@ -217,10 +239,21 @@ module mfe_cfg (
 
     generate
         for (i = 0; i < 3; i = i + 1) begin : base
-            always @(posedge clk) begin
-                if (state_write & (word_q == 6'h08 + 2 * i))
-                    base_low_q[i] <= request_wdata;
+            wire       low_clk;
+            reg [31:0] low_q;
+
+            mfe_clock_gate u_low_gate (
+                .clk         (clk),
+                .enable      (state_write & (word_q == 6'h08 + 2 * i)),
+                .test_enable (scan_en),
+                .gated_clk   (low_clk)
+            );
+
+            always @(posedge low_clk) begin
+                low_q <= request_wdata;
             end
+
+            assign base_low[i] = low_q;
 
             always @(posedge clk) begin
                 if (state_write & (word_q == 6'h09 + 2 * i))
@@ -228,20 +261,41 @@ module mfe_cfg (
             end
         end
 
-        for (i = 0; i < 3; i = i + 1) begin : camera
-            always @(posedge clk) begin
-                if (state_write & (word_q == 6'h10 + i))
-                    camera_q[i] <= request_wdata;
+        for (i = 0; i < 3; i = i + 1) begin : camera_word
+            wire       word_clk;
+            reg [31:0] value_q;
+
+            mfe_clock_gate u_clock_gate (
+                .clk         (clk),
+                .enable      (state_write & (word_q == 6'h10 + i)),
+                .test_enable (scan_en),
+                .gated_clk   (word_clk)
+            );
+
+            always @(posedge word_clk) begin
+                value_q <= request_wdata;
             end
+
+            assign camera[i] = value_q;
         end
 
-        for (i = 0; i < 24; i = i + 1) begin : plane
-            always @(posedge clk) begin
-                if (state_write & (word_q == 6'h20 + i))
-                    plane_q[i] <= request_wdata;
+        for (i = 0; i < 24; i = i + 1) begin : plane_word
+            wire       word_clk;
+            reg [31:0] value_q;
+
+            mfe_clock_gate u_clock_gate (
+                .clk         (clk),
+                .enable      (state_write & (word_q == 6'h20 + i)),
+                .test_enable (scan_en),
+                .gated_clk   (word_clk)
+            );
+
+            always @(posedge word_clk) begin
+                value_q <= request_wdata;
             end
 
-            assign cfg_plane[32 * i +: 32] = plane_q[i];
+            assign plane[i] = value_q;
+            assign cfg_plane[32 * i +: 32] = value_q;
         end
     endgenerate
 
@@ -251,40 +305,47 @@ module mfe_cfg (
     always @(*) begin
         case (word_q)
             6'h00:   read_word = {29'd0, ctrl_bits_q};
-            6'h01:   read_word = {23'd0, busy_q, 2'd0, sticky_q};
+            6'h01:   read_word = {23'd0, busy, 2'd0, sticky_q};
             6'h04:   read_word = meshlets_q;
             6'h05:   read_word = culled_count_q;
             6'h06:   read_word = pairs_q;
             6'h07:   read_word = errors_q;
-            6'h08:   read_word = base_low_q[0];
+            6'h08:   read_word = base_low[0];
             6'h09:   read_word = {24'd0, base_high_q[0]};
-            6'h0A:   read_word = base_low_q[1];
+            6'h0A:   read_word = base_low[1];
             6'h0B:   read_word = {24'd0, base_high_q[1]};
-            6'h0C:   read_word = base_low_q[2];
+            6'h0C:   read_word = base_low[2];
             6'h0D:   read_word = {24'd0, base_high_q[2]};
-            6'h10:   read_word = camera_q[0];
-            6'h11:   read_word = camera_q[1];
-            6'h12:   read_word = camera_q[2];
-            default: read_word = plane_q[word_q[4:0]];
+            6'h10:   read_word = camera[0];
+            6'h11:   read_word = camera[1];
+            6'h12:   read_word = camera[2];
+            default: read_word = plane[word_q[4:0]];
         endcase
     end
 
     // RESPONSE
     // Held from the toggle of the acknowledge until the next access.
-    always @(posedge clk) begin
-        if (execute_valid_q) begin
-            response_data <= refused ? 32'd0 : read_word;
-            response_error <= refused;
-        end
+    wire response_clk;
+
+    mfe_clock_gate u_response_gate (
+        .clk         (clk),
+        .enable      (execute_valid_q),
+        .test_enable (scan_en),
+        .gated_clk   (response_clk)
+    );
+
+    always @(posedge response_clk) begin
+        response_data <= refused ? 32'd0 : read_word;
+        response_error <= refused;
     end
 
     // OUTPUTS
     assign cfg_enable = ctrl_bits_q[0];
     assign cfg_frustum_enable = ctrl_bits_q[1];
     assign cfg_cone_enable = ctrl_bits_q[2];
-    assign cfg_camera = {camera_q[2], camera_q[1], camera_q[0]};
-    assign cfg_vi_base = {base_high_q[0], base_low_q[0]};
-    assign cfg_tri_base = {base_high_q[1], base_low_q[1]};
-    assign cfg_vb_base = {base_high_q[2], base_low_q[2]};
+    assign cfg_camera = {camera[2], camera[1], camera[0]};
+    assign cfg_vi_base = {base_high_q[0], base_low[0]};
+    assign cfg_tri_base = {base_high_q[1], base_low[1]};
+    assign cfg_vb_base = {base_high_q[2], base_low[2]};
 
 endmodule

@@ -124,8 +124,8 @@ module mfe_cull_pipe #(
     reg                  entry_busy [0:1];
     reg                  entry_done [0:1];
     reg                  entry_culled [0:1];
-    reg                  entry_bypass [0:1];
-    reg [SIDE_WIDTH-1:0] entry_side [0:1];
+    wire                  entry_bypass [0:1];
+    wire [SIDE_WIDTH-1:0] entry_side [0:1];
     reg                  tail;
     reg                  head;
 
@@ -157,12 +157,19 @@ module mfe_cull_pipe #(
     reg [31:0]  cone;
     reg         compute_entry;
 
-    always @(posedge clk) begin
-        if (start) begin
-            sphere <= in_sphere;
-            cone <= in_cone;
-            compute_entry <= tail;
-        end
+    wire meshlet_clk;
+
+    mfe_clock_gate u_meshlet_gate (
+        .clk(clk),
+        .enable(start),
+        .test_enable(scan_en),
+        .gated_clk(meshlet_clk)
+    );
+
+    always @(posedge meshlet_clk) begin
+        sphere <= in_sphere;
+        cone <= in_cone;
+        compute_entry <= tail;
     end
 
     wire [31:0] center_x = sphere[31:0];
@@ -532,16 +539,41 @@ module mfe_cull_pipe #(
     end
 
     // TEMPORARIES
-    always @(posedge clk) begin
-        if (fma_valid & write_cone_temp) begin
-            cone_temp <= fma_result;
-        end
-        if (fma_valid & write_square_temp) begin
-            square_temp <= fma_result;
-        end
-        if (fma_valid & write_plane_temp) begin
-            plane_temp <= fma_result;
-        end
+    wire cone_temp_clk;
+    wire square_temp_clk;
+    wire plane_temp_clk;
+
+    mfe_clock_gate u_cone_temp_gate (
+        .clk(clk),
+        .enable(fma_valid & write_cone_temp),
+        .test_enable(scan_en),
+        .gated_clk(cone_temp_clk)
+    );
+
+    mfe_clock_gate u_square_temp_gate (
+        .clk(clk),
+        .enable(fma_valid & write_square_temp),
+        .test_enable(scan_en),
+        .gated_clk(square_temp_clk)
+    );
+
+    mfe_clock_gate u_plane_temp_gate (
+        .clk(clk),
+        .enable(fma_valid & write_plane_temp),
+        .test_enable(scan_en),
+        .gated_clk(plane_temp_clk)
+    );
+
+    always @(posedge cone_temp_clk) begin
+        cone_temp <= fma_result;
+    end
+
+    always @(posedge square_temp_clk) begin
+        square_temp <= fma_result;
+    end
+
+    always @(posedge plane_temp_clk) begin
+        plane_temp <= fma_result;
     end
 
     // COMPARE REGISTERS
@@ -551,11 +583,18 @@ module mfe_cull_pipe #(
 
     wire [31:0] radius_flushed = (radius[30:23] == 8'd0) ? {radius[31], 31'd0} : radius;
 
-    always @(posedge clk) begin
-        if (active & (slot == 5'd6)) begin
-            compare_radius <= {~radius_flushed[31], radius_flushed[30:0]};
-            compare_cutoff_positive <= ~cone[31] & (|cone[30:24]);
-        end
+    wire compare_clk;
+
+    mfe_clock_gate u_compare_gate (
+        .clk(clk),
+        .enable(active & (slot == 5'd6)),
+        .test_enable(scan_en),
+        .gated_clk(compare_clk)
+    );
+
+    always @(posedge compare_clk) begin
+        compare_radius <= {~radius_flushed[31], radius_flushed[30:0]};
+        compare_cutoff_positive <= ~cone[31] & (|cone[30:24]);
     end
 
     wire result_nan = (fma_result[30:23] == 8'hFF) & (|fma_result[22:0]);
@@ -636,13 +675,37 @@ module mfe_cull_pipe #(
     always @(posedge clk) begin
         for (record = 0; record < 2; record = record + 1) begin
             if (accept & (tail == record[0])) begin
-                entry_bypass[record] <= in_bypass;
-                entry_side[record] <= in_side;
                 entry_culled[record] <= 1'b0;
             end else if (finish & (result_entry == record[0])) begin
                 entry_culled[record] <= meshlet_culled;
             end
         end
     end
+
+    // ENTRY RECORDS
+    genvar k;
+
+    generate
+        for (k = 0; k < 2; k = k + 1) begin : record_entry
+            wire                  record_clk;
+            reg                   bypass_q;
+            reg  [SIDE_WIDTH-1:0] side_q;
+
+            mfe_clock_gate u_clock_gate (
+                .clk(clk),
+                .enable(accept & (tail == k)),
+                .test_enable(scan_en),
+                .gated_clk(record_clk)
+            );
+
+            always @(posedge record_clk) begin
+                bypass_q <= in_bypass;
+                side_q <= in_side;
+            end
+
+            assign entry_bypass[k] = bypass_q;
+            assign entry_side[k] = side_q;
+        end
+    endgenerate
 
 endmodule

@@ -2,6 +2,7 @@
 module mfe_desc_fetch (
     input  wire         clk,
     input  wire         reset_n,
+    input  wire         scan_en,
     input  wire         in_valid,
     output wire         in_ready,
     input  wire [63:0]  in_data,
@@ -61,9 +62,17 @@ module mfe_desc_fetch (
             ar_valid_q <= issue;
     end
 
-    always @(posedge clk) begin
-        if (issue)
-            ar_line_q <= in_data[39:5];
+    wire ar_line_clk;
+
+    mfe_clock_gate u_ar_line_gate (
+        .clk         (clk),
+        .enable      (issue),
+        .test_enable (scan_en),
+        .gated_clk   (ar_line_clk)
+    );
+
+    always @(posedge ar_line_clk) begin
+        ar_line_q <= in_data[39:5];
     end
 
     assign ar_valid = ar_valid_q;
@@ -76,17 +85,34 @@ module mfe_desc_fetch (
     // are written whenever a work item is offered, whether or not it is taken
     // at this edge. This keeps ar_ready off their write enables.
     reg [5:0]  id_high_q [0:63];               // meshlet ID bits [23:18], by row
-    reg [18:0] pending_q [0:PENDING-1];        // address bit 5 and meshlet ID bits [17:0]
+    wire [18:0] pending [0:PENDING-1];         // address bit 5 and meshlet ID bits [17:0]
 
     always @(posedge clk) begin
         if (in_valid & queue_room)
             id_high_q[issue_pointer_q[5:0]] <= in_data[63:58];
     end
 
-    always @(posedge clk) begin
-        if (in_valid & pending_room)
-            pending_q[issue_pointer_q[2:0]] <= {in_data[5], in_data[57:40]};
-    end
+    genvar k;
+
+    generate
+        for (k = 0; k < PENDING; k = k + 1) begin : pending_entry
+            wire       entry_clk;
+            reg [18:0] entry_q;
+
+            mfe_clock_gate u_clock_gate (
+                .clk         (clk),
+                .enable      (in_valid & pending_room & (issue_pointer_q[2:0] == k)),
+                .test_enable (scan_en),
+                .gated_clk   (entry_clk)
+            );
+
+            always @(posedge entry_clk) begin
+                entry_q <= {in_data[5], in_data[57:40]};
+            end
+
+            assign pending[k] = entry_q;
+        end
+    endgenerate
 
     // RETURN
     // A beat on ID 0 with no read sent is dropped, since it would write a
@@ -105,7 +131,7 @@ module mfe_desc_fetch (
     wire [2:0]  return_next = return_pointer_q[2:0] + {2'd0, write};
 
     always @(posedge clk) begin
-        pending_head_q <= pending_q[return_next];
+        pending_head_q <= pending[return_next];
     end
 
     // ROW

@@ -26,19 +26,38 @@ module mfe_fill_xbar (
 
     // ID TABLE
     reg [31:0] entry_valid;
-    reg [2:0]  entry_slot [0:31];
-    reg [7:0]  entry_lanes [0:31];
-    reg [47:0] entry_index [0:31];
+    wire [2:0]  entry_slot [0:31];
+    wire [7:0]  entry_lanes [0:31];
+    wire [47:0] entry_index [0:31];
 
     wire [4:0] lookup_id = beat_id[4:0];
 
-    always @(posedge clk) begin
-        if (table_write) begin
-            entry_slot[table_id] <= table_slot;
-            entry_lanes[table_id] <= table_lanes;
-            entry_index[table_id] <= table_index;
+    genvar id;
+    generate
+        for (id = 0; id < 32; id = id + 1) begin : g_entry
+            reg  [2:0]  slot;
+            reg  [7:0]  lanes;
+            reg  [47:0] index;
+            wire        entry_clk;
+
+            mfe_clock_gate u_gate (
+                .clk         (clk),
+                .enable      (table_write & (table_id == id)),
+                .test_enable (scan_en),
+                .gated_clk   (entry_clk)
+            );
+
+            always @(posedge entry_clk) begin
+                slot <= table_slot;
+                lanes <= table_lanes;
+                index <= table_index;
+            end
+
+            assign entry_slot[id] = slot;
+            assign entry_lanes[id] = lanes;
+            assign entry_index[id] = index;
         end
-    end
+    endgenerate
 
     // An entry is used by exactly one beat, so the lookup retires it.
     always @(posedge clk) begin

@@ -2,6 +2,7 @@
 module mfe_gather (
     input  wire         clk,
     input  wire         reset_n,
+    input  wire         scan_en,
     input  wire         in_valid,
     output wire         in_ready,
     input  wire         in_culled,
@@ -111,17 +112,24 @@ module mfe_gather (
         end
     end
 
-    always @(posedge clk) begin
-        if (survivor) begin
-            prepare_slot <= new_slot;
-            prepare_region <= region_head;
-            prepare_vi_low <= {1'b0, cfg_vi_base[19:2]} + {1'b0, in_vertex_offset[17:0]};
-            prepare_vi_high <= in_vertex_offset[31:18];
-            prepare_tri_low <= {1'b0, cfg_tri_base[19:0]} + {1'b0, in_triangle_offset[19:0]};
-            prepare_tri_high <= in_triangle_offset[31:20];
-            prepare_vertex_count <= in_vertex_count;
-            prepare_triangle_count <= in_triangle_count;
-        end
+    wire        prepare_clk;
+
+    mfe_clock_gate u_prepare_gate (
+        .clk         (clk),
+        .enable      (survivor),
+        .test_enable (scan_en),
+        .gated_clk   (prepare_clk)
+    );
+
+    always @(posedge prepare_clk) begin
+        prepare_slot <= new_slot;
+        prepare_region <= region_head;
+        prepare_vi_low <= {1'b0, cfg_vi_base[19:2]} + {1'b0, in_vertex_offset[17:0]};
+        prepare_vi_high <= in_vertex_offset[31:18];
+        prepare_tri_low <= {1'b0, cfg_tri_base[19:0]} + {1'b0, in_triangle_offset[19:0]};
+        prepare_tri_high <= in_triangle_offset[31:20];
+        prepare_vertex_count <= in_vertex_count;
+        prepare_triangle_count <= in_triangle_count;
     end
 
     // Line counts follow from the list's byte span: lines = (start[5:0] + bytes - 1) / 64 + 1.
@@ -134,49 +142,105 @@ module mfe_gather (
     wire [39:0] vi_start = {vi_start_high, prepare_vi_low[17:0], 2'b00};
     wire [6:0]  vi_end = {3'd0, vi_start[5:2]} + prepare_vertex_count - 7'd1;
 
-    reg [2:0]  record_region [0:7];
-    reg [33:0] record_tri_line [0:7];
-    reg [5:0]  record_tri_offset [0:7];
-    reg [2:0]  record_tri_lines [0:7];
-    reg [3:0]  record_tri_rows [0:7];
-    reg [33:0] record_vi_line [0:7];
-    reg [3:0]  record_vi_word [0:7];
-    reg [2:0]  record_vi_lines [0:7];
-    reg [6:0]  record_vertex_count [0:7];
+    wire [2:0]  record_region [0:7];
+    wire [33:0] record_tri_line [0:7];
+    wire [5:0]  record_tri_offset [0:7];
+    wire [2:0]  record_tri_lines [0:7];
+    wire [3:0]  record_tri_rows [0:7];
+    wire [33:0] record_vi_line [0:7];
+    wire [3:0]  record_vi_word [0:7];
+    wire [2:0]  record_vi_lines [0:7];
+    wire [6:0]  record_vertex_count [0:7];
 
-    always @(posedge clk) begin
-        if (prepare_valid) begin
-            record_region[prepare_slot] <= prepare_region;
-            record_tri_line[prepare_slot] <= tri_start[39:6];
-            record_tri_offset[prepare_slot] <= tri_start[5:0];
-            record_tri_lines[prepare_slot] <= tri_end[8:6] + 3'd1;
-            record_tri_rows[prepare_slot] <= tri_rows_sum[8:5];
-            record_vi_line[prepare_slot] <= vi_start[39:6];
-            record_vi_word[prepare_slot] <= vi_start[5:2];
-            record_vi_lines[prepare_slot] <= vi_end[6:4] + 3'd1;
-            record_vertex_count[prepare_slot] <= prepare_vertex_count;
+    genvar record;
+    generate
+        for (record = 0; record < 8; record = record + 1) begin : g_record
+            reg  [2:0]  region;
+            reg  [33:0] tri_line;
+            reg  [5:0]  tri_offset;
+            reg  [2:0]  tri_lines;
+            reg  [3:0]  tri_rows;
+            reg  [33:0] vi_line;
+            reg  [3:0]  vi_word;
+            reg  [2:0]  vi_lines;
+            reg  [6:0]  vertex_count;
+            wire        record_clk;
+
+            mfe_clock_gate u_gate (
+                .clk         (clk),
+                .enable      (prepare_valid & (prepare_slot == record)),
+                .test_enable (scan_en),
+                .gated_clk   (record_clk)
+            );
+
+            always @(posedge record_clk) begin
+                region <= prepare_region;
+                tri_line <= tri_start[39:6];
+                tri_offset <= tri_start[5:0];
+                tri_lines <= tri_end[8:6] + 3'd1;
+                tri_rows <= tri_rows_sum[8:5];
+                vi_line <= vi_start[39:6];
+                vi_word <= vi_start[5:2];
+                vi_lines <= vi_end[6:4] + 3'd1;
+                vertex_count <= prepare_vertex_count;
+            end
+
+            assign record_region[record] = region;
+            assign record_tri_line[record] = tri_line;
+            assign record_tri_offset[record] = tri_offset;
+            assign record_tri_lines[record] = tri_lines;
+            assign record_tri_rows[record] = tri_rows;
+            assign record_vi_line[record] = vi_line;
+            assign record_vi_word[record] = vi_word;
+            assign record_vi_lines[record] = vi_lines;
+            assign record_vertex_count[record] = vertex_count;
         end
-    end
+    endgenerate
 
     // MESHLET QUEUE
-    reg [2:0]  mq_slot_q [0:3];
-    reg [2:0]  mq_region_q [0:3];
-    reg [6:0]  mq_vertex_count_q [0:3];
-    reg [6:0]  mq_triangle_count_q [0:3];
-    reg [23:0] mq_id_q [0:3];
-    reg        mq_error_q [0:3];
+    wire [2:0]  mq_slot_q [0:3];
+    wire [2:0]  mq_region_q [0:3];
+    wire [6:0]  mq_vertex_count_q [0:3];
+    wire [6:0]  mq_triangle_count_q [0:3];
+    wire [23:0] mq_id_q [0:3];
+    wire        mq_error_q [0:3];
 
     // An error meshlet owns no slot or region, so it carries zeros there.
-    always @(posedge clk) begin
-        if (mq_push) begin
-            mq_slot_q[mq_tail[1:0]] <= in_bypass ? 3'd0 : new_slot;
-            mq_region_q[mq_tail[1:0]] <= in_bypass ? 3'd0 : region_head;
-            mq_vertex_count_q[mq_tail[1:0]] <= in_vertex_count;
-            mq_triangle_count_q[mq_tail[1:0]] <= in_triangle_count;
-            mq_id_q[mq_tail[1:0]] <= in_meshlet_id;
-            mq_error_q[mq_tail[1:0]] <= in_bypass;
+    genvar queue_entry;
+    generate
+        for (queue_entry = 0; queue_entry < 4; queue_entry = queue_entry + 1) begin : g_queue
+            reg  [2:0]  slot;
+            reg  [2:0]  region;
+            reg  [6:0]  vertex_count;
+            reg  [6:0]  triangle_count;
+            reg  [23:0] meshlet_id;
+            reg         error_meshlet;
+            wire        queue_clk;
+
+            mfe_clock_gate u_gate (
+                .clk         (clk),
+                .enable      (mq_push & (mq_tail[1:0] == queue_entry)),
+                .test_enable (scan_en),
+                .gated_clk   (queue_clk)
+            );
+
+            always @(posedge queue_clk) begin
+                slot <= in_bypass ? 3'd0 : new_slot;
+                region <= in_bypass ? 3'd0 : region_head;
+                vertex_count <= in_vertex_count;
+                triangle_count <= in_triangle_count;
+                meshlet_id <= in_meshlet_id;
+                error_meshlet <= in_bypass;
+            end
+
+            assign mq_slot_q[queue_entry] = slot;
+            assign mq_region_q[queue_entry] = region;
+            assign mq_vertex_count_q[queue_entry] = vertex_count;
+            assign mq_triangle_count_q[queue_entry] = triangle_count;
+            assign mq_id_q[queue_entry] = meshlet_id;
+            assign mq_error_q[queue_entry] = error_meshlet;
         end
-    end
+    endgenerate
 
     assign mq_valid = mq_used != 3'd0;
     assign mq_slot = mq_slot_q[mq_head[1:0]];
@@ -273,11 +337,18 @@ module mfe_gather (
         end
     end
 
-    always @(posedge clk) begin
-        if (grant_any) begin
-            ar_addr <= grant_tri ? tri_addr : (grant_vi ? vi_addr : vertex_addr);
-            ar_id <= grant_tri ? 6'd1 : (grant_vi ? 6'd2 : {1'b1, vertex_id});
-        end
+    wire ar_clk;
+
+    mfe_clock_gate u_ar_gate (
+        .clk         (clk),
+        .enable      (grant_any),
+        .test_enable (scan_en),
+        .gated_clk   (ar_clk)
+    );
+
+    always @(posedge ar_clk) begin
+        ar_addr <= grant_tri ? tri_addr : (grant_vi ? vi_addr : vertex_addr);
+        ar_id <= grant_tri ? 6'd1 : (grant_vi ? 6'd2 : {1'b1, vertex_id});
     end
 
     assign ar_size = 3'd6;
@@ -321,39 +392,62 @@ module mfe_gather (
     // VERTEX-INDEX LIST READS
     // A line is requested only into a reserved entry of the list buffer, so a returned
     // beat on ID 2 never has to wait.
+    // The credit is counted per entry, so the lines of the next meshlets are requested as soon
+    // as the entries of earlier lines are used up.
     reg  [3:0] vi_slot;
     reg  [2:0] vi_line;
-    reg  [2:0] buffer_reserve;
-    reg  [2:0] buffer_fill;
-    reg  [2:0] buffer_free;
-    reg  [3:0] buffer_filled;
-    reg  [2:0] buffer_slot [0:3];
+    reg  [3:0] buffer_reserve;
+    reg  [3:0] buffer_fill;
+    reg  [3:0] buffer_free;
+    reg  [7:0] buffer_filled;
+    reg  [2:0] buffer_slot [0:7];
 
     wire       vi_pending = vi_slot != slot_ready;
-    wire [2:0] buffer_reserved = buffer_reserve - buffer_free;
+    wire [3:0] buffer_reserved = buffer_reserve - buffer_free;
     wire       vi_last = (vi_line + 3'd1) == record_vi_lines[vi_slot[2:0]];
     wire [33:0] vi_line_addr = record_vi_line[vi_slot[2:0]] + {31'd0, vi_line};
 
-    assign vi_request = vi_pending & ~buffer_reserved[2];
+    assign vi_request = vi_pending & ~buffer_reserved[3];
     assign vi_addr = {vi_line_addr, 6'd0};
     assign index_ready = 1'b1;
 
     always @(posedge clk) begin
         if (grant_vi)
-            buffer_slot[buffer_reserve[1:0]] <= vi_slot[2:0];
+            buffer_slot[buffer_reserve[2:0]] <= vi_slot[2:0];
     end
 
     // LIST BUFFER
-    reg [511:0] buffer_line [0:3];
+    // Eight entries cover the list lines in flight at the read latency of the sustained
+    // workload, with two lines being grouped.
+    wire [63:0] buffer_double [0:63];
 
     wire list_beat = index_valid;
     wire list_error = list_beat & beat_resp[1];
-    wire [2:0] list_error_slot = buffer_slot[buffer_fill[1:0]];
+    wire [2:0] list_error_slot = buffer_slot[buffer_fill[2:0]];
 
-    always @(posedge clk) begin
-        if (list_beat)
-            buffer_line[buffer_fill[1:0]] <= beat_data;
-    end
+    genvar line_entry;
+    genvar word;
+    generate
+        for (line_entry = 0; line_entry < 8; line_entry = line_entry + 1) begin : g_buffer
+            reg  [511:0] line;
+            wire         line_clk;
+
+            mfe_clock_gate u_gate (
+                .clk         (clk),
+                .enable      (list_beat & (buffer_fill[2:0] == line_entry)),
+                .test_enable (scan_en),
+                .gated_clk   (line_clk)
+            );
+
+            always @(posedge line_clk) begin
+                line <= beat_data;
+            end
+
+            for (word = 0; word < 8; word = word + 1) begin : g_word
+                assign buffer_double[8 * line_entry + word] = line[64 * word +: 64];
+            end
+        end
+    endgenerate
 
     // GROUPING, READ STAGE: TWO LOCAL INDICES FROM THE BUFFER
     // The word position of a meshlet's first index is loaded when the grouping reaches the
@@ -368,8 +462,8 @@ module mfe_gather (
     wire       group_pending = group_slot != slot_ready;
     wire       group_next_pending = group_slot_next != slot_ready;
     wire [6:0] group_count = record_vertex_count[group_record];
-    wire [1:0] entry = buffer_free[1:0];
-    wire [1:0] entry_next = entry + 2'd1;
+    wire [2:0] entry = buffer_free[2:0];
+    wire [2:0] entry_next = entry + 3'd1;
     wire [6:0] index_after = {1'b0, group_index} + 7'd2;
     wire       pair = index_after <= group_count;
     wire       group_last = index_after >= group_count;
@@ -378,35 +472,38 @@ module mfe_gather (
     wire       group_step = ~group_hold & group_ready;
     wire [1:0] lines_done = group_last ? (straddle ? 2'd2 : 2'd1) : ((group_word >= 4'd14) ? 2'd1 : 2'd0);
 
-    wire [511:0] line_first = buffer_line[entry];
-    wire [511:0] line_second = buffer_line[entry_next];
-    wire [31:0]  vertex_first = line_first[{group_word, 5'd0} +: 32];
-    wire [3:0]   word_second = group_word + 4'd1;
-    wire [31:0]  vertex_second = straddle ? line_second[31:0] : line_first[{word_second, 5'd0} +: 32];
+    // The two words are read as one aligned double word and the low word of the next, which
+    // after the last word of an entry is the first of the next entry.
+    wire [5:0]   double_first = {entry, group_word[3:1]};
+    wire [5:0]   double_next = double_first + 6'd1;
+    wire [63:0]  pair_first = buffer_double[double_first];
+    wire [31:0]  pair_next = buffer_double[double_next][31:0];
+    wire [31:0]  vertex_first = group_word[0] ? pair_first[63:32] : pair_first[31:0];
+    wire [31:0]  vertex_second = group_word[0] ? pair_next[31:0] : pair_first[63:32];
 
     always @(posedge clk) begin
         if (!reset_n) begin
             vi_slot <= 4'd0;
             vi_line <= 3'd0;
-            buffer_reserve <= 3'd0;
-            buffer_fill <= 3'd0;
-            buffer_free <= 3'd0;
-            buffer_filled <= 4'd0;
+            buffer_reserve <= 4'd0;
+            buffer_fill <= 4'd0;
+            buffer_free <= 4'd0;
+            buffer_filled <= 8'd0;
             group_slot <= 4'd0;
             group_index <= 6'd0;
         end else begin
             if (grant_vi) begin
-                buffer_reserve <= buffer_reserve + 3'd1;
+                buffer_reserve <= buffer_reserve + 4'd1;
                 vi_line <= vi_last ? 3'd0 : vi_line + 3'd1;
                 if (vi_last)
                     vi_slot <= vi_slot + 4'd1;
             end
             if (list_beat) begin
-                buffer_fill <= buffer_fill + 3'd1;
-                buffer_filled[buffer_fill[1:0]] <= 1'b1;
+                buffer_fill <= buffer_fill + 4'd1;
+                buffer_filled[buffer_fill[2:0]] <= 1'b1;
             end
             if (group_step) begin
-                buffer_free <= buffer_free + {1'b0, lines_done};
+                buffer_free <= buffer_free + {2'b00, lines_done};
                 if (lines_done != 2'd0)
                     buffer_filled[entry] <= 1'b0;
                 if (lines_done == 2'd2)
@@ -447,15 +544,22 @@ module mfe_gather (
             read_valid <= group_ready;
     end
 
-    always @(posedge clk) begin
-        if (group_step) begin
-            read_pair <= pair;
-            read_last <= group_last;
-            read_slot <= group_record;
-            read_vertex_a <= vertex_first;
-            read_vertex_b <= vertex_second;
-            read_index <= group_index;
-        end
+    wire        read_clk;
+
+    mfe_clock_gate u_read_gate (
+        .clk         (clk),
+        .enable      (group_step),
+        .test_enable (scan_en),
+        .gated_clk   (read_clk)
+    );
+
+    always @(posedge read_clk) begin
+        read_pair <= pair;
+        read_last <= group_last;
+        read_slot <= group_record;
+        read_vertex_a <= vertex_first;
+        read_vertex_b <= vertex_second;
+        read_index <= group_index;
     end
 
     // GROUPING, COMPARE STAGE
@@ -515,21 +619,28 @@ module mfe_gather (
             stage_valid <= read_valid;
     end
 
-    always @(posedge clk) begin
-        if (~group_hold & read_valid) begin
-            stage_pair <= read_pair;
-            stage_last <= read_last;
-            stage_same <= (read_tag_a == read_tag_b) & (read_vertex_a[2:0] != read_vertex_b[2:0]);
-            stage_slot <= read_slot;
-            stage_tag_a <= read_tag_a;
-            stage_lane_a <= read_vertex_a[2:0];
-            stage_index_a <= read_index;
-            stage_tag_b <= read_tag_b;
-            stage_lane_b <= read_vertex_b[2:0];
-            stage_index_b <= read_index + 6'd1;
-            stage_equal_a <= equal_a;
-            stage_equal_b <= equal_b;
-        end
+    wire stage_clk;
+
+    mfe_clock_gate u_stage_gate (
+        .clk         (clk),
+        .enable      (~group_hold & read_valid),
+        .test_enable (scan_en),
+        .gated_clk   (stage_clk)
+    );
+
+    always @(posedge stage_clk) begin
+        stage_pair <= read_pair;
+        stage_last <= read_last;
+        stage_same <= (read_tag_a == read_tag_b) & (read_vertex_a[2:0] != read_vertex_b[2:0]);
+        stage_slot <= read_slot;
+        stage_tag_a <= read_tag_a;
+        stage_lane_a <= read_vertex_a[2:0];
+        stage_index_a <= read_index;
+        stage_tag_b <= read_tag_b;
+        stage_lane_b <= read_vertex_b[2:0];
+        stage_index_b <= read_index + 6'd1;
+        stage_equal_a <= equal_a;
+        stage_equal_b <= equal_b;
     end
 
     // GROUPING, GROUP STAGE
@@ -600,17 +711,23 @@ module mfe_gather (
             wire [7:0]  lane_b_bit = {7'd0, to_b} << stage_lane_b;
             wire [7:0]  bank_a_bit = {7'd0, to_a} << bank_a;
             wire [7:0]  bank_b_bit = {7'd0, to_b} << bank_b;
+            wire        place_clk;
             integer     lane;
 
-            always @(posedge clk) begin
+            mfe_clock_gate u_gate (
+                .clk         (clk),
+                .enable      (to_a | to_b),
+                .test_enable (scan_en),
+                .gated_clk   (place_clk)
+            );
+
+            always @(posedge place_clk) begin
                 if (start_a | start_b) begin
                     tag <= start_a ? stage_tag_a : stage_tag_b;
                     slot <= stage_slot;
                 end
-                if (to_a | to_b) begin
-                    lanes <= kept_lanes | lane_a_bit | lane_b_bit;
-                    banks <= kept_banks | bank_a_bit | bank_b_bit;
-                end
+                lanes <= kept_lanes | lane_a_bit | lane_b_bit;
+                banks <= kept_banks | bank_a_bit | bank_b_bit;
                 for (lane = 0; lane < 8; lane = lane + 1) begin
                     if (lane_a_bit[lane])
                         index[6 * lane +: 6] <= stage_index_a;
@@ -693,21 +810,34 @@ module mfe_gather (
         end
     end
 
-    always @(posedge clk) begin
-        if (issue) begin
-            issue_tag <= ring_tag[29 * issue_place +: 29];
-            table_id <= id_pick;
-            table_slot <= ring_slot[3 * issue_place +: 3];
-            table_lanes <= ring_lanes[8 * issue_place +: 8];
-            table_index <= ring_index[48 * issue_place +: 48];
-        end
+    wire issue_clk;
+    wire move_clk;
+
+    mfe_clock_gate u_issue_gate (
+        .clk         (clk),
+        .enable      (issue),
+        .test_enable (scan_en),
+        .gated_clk   (issue_clk)
+    );
+
+    mfe_clock_gate u_move_gate (
+        .clk         (clk),
+        .enable      (move),
+        .test_enable (scan_en),
+        .gated_clk   (move_clk)
+    );
+
+    always @(posedge issue_clk) begin
+        issue_tag <= ring_tag[29 * issue_place +: 29];
+        table_id <= id_pick;
+        table_slot <= ring_slot[3 * issue_place +: 3];
+        table_lanes <= ring_lanes[8 * issue_place +: 8];
+        table_index <= ring_index[48 * issue_place +: 48];
     end
 
-    always @(posedge clk) begin
-        if (move) begin
-            vertex_line <= cfg_vb_base[39:6] + {5'd0, issue_tag};
-            vertex_read_id <= table_id;
-        end
+    always @(posedge move_clk) begin
+        vertex_line <= cfg_vb_base[39:6] + {5'd0, issue_tag};
+        vertex_read_id <= table_id;
     end
 
     // SLOT COMPLETION

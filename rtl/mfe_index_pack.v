@@ -2,6 +2,7 @@
 module mfe_index_pack (
     input  wire         clk,
     input  wire         reset_n,
+    input  wire         scan_en,
     input  wire         job_valid,
     output wire         job_ready,
     input  wire [2:0]   job_region,
@@ -53,15 +54,18 @@ module mfe_index_pack (
 
     // STEP CONTROL
     // Step 0 takes the first line. Step k takes line k, or nothing once the lines are used up,
-    // and makes rows 2k-2 and 2k-1 from lines k-1 and k.
+    // and makes rows 2k-2 and 2k-1 from lines k-1 and k. A step may share the edge at which
+    // the last pending row loads, because that row is rotated from the window before it shifts.
     reg [2:0] steps;
     reg [3:0] formed;
     reg [3:0] next_row;
 
+    wire       load_row;
     wire       pending_none = formed == next_row;
+    wire       pending_last = formed == (next_row + 4'd1);
     wire       step_needed = active & ((steps == 3'd0) | (formed < rows));
     wire       line_left = steps < lines;
-    wire       step = step_needed & pending_none;
+    wire       step = step_needed & (pending_none | (pending_last & load_row));
     wire       take = list_valid & list_ready;
     wire       phantom = step & ~line_left;
     wire       shift = take | phantom;
@@ -71,9 +75,10 @@ module mfe_index_pack (
     assign list_ready = step & line_left;
 
     // ROW REGISTER LOAD
-    wire       load_row = active & ~pending_none & (~row_valid | row_ready);
     wire       last_row = (next_row + 4'd1) == rows;
     wire       pop = load_row & last_row;
+
+    assign load_row = active & ~pending_none & (~row_valid | row_ready);
 
     always @(posedge clk) begin
         if (!reset_n) begin
@@ -104,13 +109,29 @@ module mfe_index_pack (
     // LINE WINDOW
     reg [511:0] window_low;
     reg [511:0] window_high;
+    wire        low_clk;
+    wire        high_clk;
 
-    always @(posedge clk) begin
-        if (shift) begin
-            window_low <= window_high;
-            if (take)
-                window_high <= beat_data;
-        end
+    mfe_clock_gate u_low_gate (
+        .clk         (clk),
+        .enable      (shift),
+        .test_enable (scan_en),
+        .gated_clk   (low_clk)
+    );
+
+    mfe_clock_gate u_high_gate (
+        .clk         (clk),
+        .enable      (take),
+        .test_enable (scan_en),
+        .gated_clk   (high_clk)
+    );
+
+    always @(posedge low_clk) begin
+        window_low <= window_high;
+    end
+
+    always @(posedge high_clk) begin
+        window_high <= beat_data;
     end
 
     // ROTATION
@@ -130,6 +151,14 @@ module mfe_index_pack (
     // ROW OUTPUT
     reg       row_last;
     reg [2:0] row_region;
+    wire      row_clk;
+
+    mfe_clock_gate u_row_gate (
+        .clk         (clk),
+        .enable      (load_row),
+        .test_enable (scan_en),
+        .gated_clk   (row_clk)
+    );
 
     always @(posedge clk) begin
         if (!reset_n)
@@ -140,13 +169,11 @@ module mfe_index_pack (
             row_valid <= 1'b0;
     end
 
-    always @(posedge clk) begin
-        if (load_row) begin
-            row_addr <= region_row + {2'b00, next_row};
-            row_data <= rotated;
-            row_last <= last_row;
-            row_region <= region;
-        end
+    always @(posedge row_clk) begin
+        row_addr <= region_row + {2'b00, next_row};
+        row_data <= rotated;
+        row_last <= last_row;
+        row_region <= region;
     end
 
     // REGION FLAGS

@@ -2,6 +2,7 @@
 module mfe_r_in (
     input  wire         clk,
     input  wire         reset_n,
+    input  wire         scan_en,
     input  wire         axi_rvalid,
     output wire         axi_rready,
     input  wire [511:0] axi_rdata,
@@ -31,17 +32,17 @@ module mfe_r_in (
     reg         skid_empty_q;                  // selects the head for all 520 bits
     reg         write_pointer_q;
     reg         read_pointer_q;
-    reg [519:0] entry_beat_q [0:1];
-    reg [4:0]   entry_class_q [0:1];
+    wire [519:0] entry_beat [0:1];
+    wire [4:0]   entry_class [0:1];
 
     // CAPTURE
-    // Only the capture mux stands before the input register, since the
-    // read data arrives late in the cycle. axi_rlast is not used.
+    // The input register loads in every cycle, since it never holds a beat
+    // and input_valid_q marks the cycles in which it has one. The read data
+    // then goes straight into the flops. axi_rlast is not used.
     wire capture = axi_rvalid & axi_rready;
 
     always @(posedge clk) begin
-        if (capture)
-            input_beat_q <= {axi_rid, axi_rresp, axi_rdata};
+        input_beat_q <= {axi_rid, axi_rresp, axi_rdata};
     end
 
     // CLASS
@@ -61,8 +62,8 @@ module mfe_r_in (
     // beat is offered in the cycle after its capture edge.
     wire skid_empty = skid_empty_q;
     wire head_valid = ~skid_empty | input_valid_q;
-    wire [519:0] head_beat = skid_empty ? input_beat_q : entry_beat_q[read_pointer_q];
-    wire [4:0] head_class = skid_empty ? input_class : entry_class_q[read_pointer_q];
+    wire [519:0] head_beat = skid_empty ? input_beat_q : entry_beat[read_pointer_q];
+    wire [4:0] head_class = skid_empty ? input_class : entry_class[read_pointer_q];
 
     wire stalled = (head_class[0] & ~desc_ready) | (head_class[1] & ~list_ready) | (head_class[2] & ~index_ready);
     wire taken = head_valid & ~stalled;
@@ -107,12 +108,30 @@ module mfe_r_in (
     // entries are full, so the entry at the write pointer is free whenever
     // the input register holds a beat. Writing it then, taken or not, keeps
     // the consumer readies off the load enables of the 520 bits.
-    always @(posedge clk) begin
-        if (input_valid_q) begin
-            entry_beat_q[write_pointer_q] <= input_beat_q;
-            entry_class_q[write_pointer_q] <= input_class;
+    genvar k;
+
+    generate
+        for (k = 0; k < 2; k = k + 1) begin : entry
+            wire        entry_clk;
+            reg [519:0] beat_q;
+            reg [4:0]   class_q;
+
+            mfe_clock_gate u_clock_gate (
+                .clk         (clk),
+                .enable      (input_valid_q & (write_pointer_q == k)),
+                .test_enable (scan_en),
+                .gated_clk   (entry_clk)
+            );
+
+            always @(posedge entry_clk) begin
+                beat_q <= input_beat_q;
+                class_q <= input_class;
+            end
+
+            assign entry_beat[k] = beat_q;
+            assign entry_class[k] = class_q;
         end
-    end
+    endgenerate
 
     // OUTPUTS
     assign axi_rready = ready_q & reset_n;

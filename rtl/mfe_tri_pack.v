@@ -4,6 +4,7 @@ module mfe_tri_pack #(
 ) (
     input  wire                  clk,
     input  wire                  reset_n,
+    input  wire                  scan_en,
 
     // From the window
     input  wire [384*WINDOW-1:0] window_data,
@@ -18,7 +19,11 @@ module mfe_tri_pack #(
     output wire                  tri_valid,
     input  wire                  tri_ready,
     output reg  [383:0]          tri_data,
-    output reg  [39:0]           tri_tag
+    output reg  [39:0]           tri_tag,
+
+    // Counters
+    output reg                   pair_event,
+    output reg                   last_pair_event
 );
 
     // PAIR ASSEMBLY
@@ -54,32 +59,54 @@ module mfe_tri_pack #(
             write_pointer <= 1'b0;
             read_pointer <= 1'b0;
             pack_ready <= 1'b0;
+            pair_event <= 1'b0;
+            last_pair_event <= 1'b0;
         end else begin
             valid_q <= valid_next;
             skid_count <= count_next;
             write_pointer <= write_pointer ^ push;
             read_pointer <= read_pointer ^ take;
             pack_ready <= ({1'b0, valid_next} + {1'b0, count_next}) <= 3'd2;
+            pair_event <= valid_q & tri_ready;
+            last_pair_event <= valid_q & tri_ready & tri_tag[32];
         end
     end
 
     // OUTPUT REGISTER AND SKID BUFFER
     // Every incoming pair is written at the write pointer, which only moves when the pair is kept,
-    // so the skid load enables do not wait for tri_ready.
+    // so the skid load enables do not wait for tri_ready. The output register keeps its load enable,
+    // because it drives the port.
     wire [423:0] skid_head = read_pointer ? skid_1 : skid_0;
 
     always @(posedge clk) begin
         if (out_load) begin
             {tri_tag, tri_data} <= skid_empty ? pair : skid_head;
         end
+    end
 
-        if (incoming & ~write_pointer) begin
-            skid_0 <= pair;
-        end
+    wire skid_0_clk;
+    wire skid_1_clk;
 
-        if (incoming & write_pointer) begin
-            skid_1 <= pair;
-        end
+    mfe_clock_gate u_skid_0_gate (
+        .clk         (clk),
+        .enable      (incoming & ~write_pointer),
+        .test_enable (scan_en),
+        .gated_clk   (skid_0_clk)
+    );
+
+    mfe_clock_gate u_skid_1_gate (
+        .clk         (clk),
+        .enable      (incoming & write_pointer),
+        .test_enable (scan_en),
+        .gated_clk   (skid_1_clk)
+    );
+
+    always @(posedge skid_0_clk) begin
+        skid_0 <= pair;
+    end
+
+    always @(posedge skid_1_clk) begin
+        skid_1 <= pair;
     end
 
 endmodule

@@ -4,6 +4,7 @@ module mfe_tri_seq #(
 ) (
     input  wire                 clk,
     input  wire                 reset_n,
+    input  wire                 scan_en,
 
     // Meshlet queue and slots
     input  wire                 mq_valid,
@@ -54,7 +55,6 @@ module mfe_tri_seq #(
 
     // MESHLET START
     reg         active;
-    reg         rows_ready;
     reg  [2:0]  meshlet_slot;
     reg  [6:0]  meshlet_vertex_count;
     reg  [23:0] meshlet_id;
@@ -64,34 +64,47 @@ module mfe_tri_seq #(
     reg  [6:0]  first_triangle;
 
     reg         head_ready;
+    reg         head_row_read;   // row 0 of the head's region is on the index SRAM outputs
 
     wire head_complete = slot_complete[mq_slot] & region_complete[mq_region];
     wire head_error = slot_error[mq_slot] | region_error[mq_region];
+    wire finish;
 
     // The completion flags of a waiting head only rise, so head_ready may lag them by a cycle. It is
-    // never stale after a transfer, because active is high in the cycle that follows a start.
-    assign mq_ready = mq_valid & ~active & head_ready;
+    // cleared at a transfer, because the head that follows has not been looked at yet.
+    assign mq_ready = mq_valid & head_ready & (mq_error_meshlet | head_row_read) & (~active | finish);
 
     wire start = mq_ready;
     wire start_read = start & ~mq_error_meshlet;
     wire [5:0] region_row = {mq_region, 3'b000} + {1'b0, mq_region, 2'b00};
 
+    // Rows that the list fills, 32 bytes each, of which rows 0 and 1 are read at the start
+    wire [8:0] list_bytes = {1'b0, mq_triangle_count, 1'b0} + {2'b00, mq_triangle_count};
+    wire [8:0] list_rounded = list_bytes + 9'd31;
+    wire [3:0] list_rows = list_rounded[8:5];
+    wire [3:0] start_rows_left = (list_rows > 4'd2) ? list_rows - 4'd2 : 4'd0;
+
     // ROW READS
-    // Row 0 of a region is read in the cycle of the start, straight from the queue head. No row read
-    // is pending then, because read_issue is only set while a meshlet is active.
+    // Row 0 of the head's region is read ahead once the current meshlet has read all its rows, and
+    // then stays on the SRAM outputs, since no other read is issued before the start. Row writes do
+    // not change the outputs. The start loads it into row_a and reads row 1 in the same cycle, so
+    // the first pair of a meshlet can follow the last pair of the one before without a gap.
     reg          read_issue;
-    reg  [5:0]   read_row;
-    reg          return_a;
+    reg  [5:0]   read_row;        // last row read for the current meshlet
+    reg  [3:0]   rows_left;       // rows of the current meshlet not yet read
     reg          return_b;
     reg  [255:0] row_a;
     reg  [255:0] row_b;
     reg  [15:0]  offset_select;   // one-hot pair offset in row_a, in steps of two bytes
 
-    wire own_read = read_issue | start_read;
+    wire read_ahead = mq_valid & head_ready & ~mq_error_meshlet & ~head_row_read & ~read_issue & (rows_left == 4'd0);
+    wire head_read = read_ahead | start_read;
+    wire own_read = read_issue | head_read;
 
     assign index_ce = own_read | row_valid;
     assign index_we = ~own_read;
-    assign index_addr = read_issue ? read_row : (start_read ? region_row : row_addr);
+    // A region starts at an even row, so bit 0 picks row 0 for the read ahead and row 1 at the start.
+    assign index_addr = read_issue ? read_row : (head_read ? {region_row[5:1], start_read} : row_addr);
     assign index_wdata = row_data;
     assign row_ready = ~own_read;
 
@@ -119,7 +132,7 @@ module mfe_tri_seq #(
 
     wire pop = pack_valid & pack_ready;
     wire window_free = ~|(busy & tail_select) | pop;
-    wire fire = active & rows_ready & window_free;
+    wire fire = active & window_free;
     wire [WINDOW-1:0] alloc = {WINDOW{fire}} & tail_select;
     wire [WINDOW-1:0] free = {WINDOW{pop}} & head_select;
 
@@ -128,6 +141,9 @@ module mfe_tri_seq #(
     wire         last_pair = triangles_left <= 7'd2;
     wire         second_valid = triangles_left >= 7'd2;
     wire         crossing = |offset_select[15:13];
+    wire         next_row_read = fire & crossing & (rows_left != 4'd0);
+
+    assign finish = fire & last_pair;
 
     reg  [47:0]  pair_bytes;
     reg  [5:0]   pair_valid;
@@ -294,18 +310,25 @@ module mfe_tri_seq #(
     endgenerate
 
     // WINDOW ENTRIES
-    always @(posedge clk) begin : entry_data
-        integer e;
+    generate
+        for (g = 0; g < WINDOW; g = g + 1) begin : entry
+            wire entry_clk;
 
-        for (e = 0; e < WINDOW; e = e + 1) begin
-            if (alloc[e]) begin
-                corner_valid[6*e +: 6] <= pair_valid;
-                corner_index[36*e +: 36] <= pair_index;
-                entry_slot[3*e +: 3] <= meshlet_slot;
-                entry_tag[40*e +: 40] <= pair_tag;
+            mfe_clock_gate u_entry_gate (
+                .clk         (clk),
+                .enable      (alloc[g]),
+                .test_enable (scan_en),
+                .gated_clk   (entry_clk)
+            );
+
+            always @(posedge entry_clk) begin
+                corner_valid[6*g +: 6] <= pair_valid;
+                corner_index[36*g +: 36] <= pair_index;
+                entry_slot[3*g +: 3] <= meshlet_slot;
+                entry_tag[40*g +: 40] <= pair_tag;
             end
         end
-    end
+    endgenerate
 
     always @(posedge clk) begin : entry_control
         integer e;
@@ -359,27 +382,50 @@ module mfe_tri_seq #(
     end
 
     // MESHLET AND ROW BUFFER
+    wire meshlet_clk;
+    wire row_a_clk;
+    wire row_b_clk;
+
+    mfe_clock_gate u_meshlet_gate (
+        .clk         (clk),
+        .enable      (start),
+        .test_enable (scan_en),
+        .gated_clk   (meshlet_clk)
+    );
+
+    mfe_clock_gate u_row_a_gate (
+        .clk         (clk),
+        .enable      (start_read | (fire & crossing)),
+        .test_enable (scan_en),
+        .gated_clk   (row_a_clk)
+    );
+
+    mfe_clock_gate u_row_b_gate (
+        .clk         (clk),
+        .enable      (return_b),
+        .test_enable (scan_en),
+        .gated_clk   (row_b_clk)
+    );
+
+    always @(posedge meshlet_clk) begin
+        meshlet_slot <= mq_slot;
+        meshlet_vertex_count <= mq_vertex_count;
+        meshlet_id <= mq_id;
+        meshlet_error <= head_error;
+    end
+
+    always @(posedge row_a_clk) begin
+        row_a <= start_read ? index_rdata : row_b;
+    end
+
+    always @(posedge row_b_clk) begin
+        row_b <= index_rdata;
+    end
+
     always @(posedge clk) begin
-        if (start) begin
-            meshlet_slot <= mq_slot;
-            meshlet_vertex_count <= mq_vertex_count;
-            meshlet_id <= mq_id;
-            meshlet_error <= head_error;
-        end
-
-        if (return_a) begin
-            row_a <= index_rdata;
-        end else if (fire & crossing) begin
-            row_a <= row_b;
-        end
-
-        if (return_b) begin
-            row_b <= index_rdata;
-        end
-
         if (start_read) begin
-            read_row <= region_row + 6'd1;
-        end else if (fire & crossing) begin
+            read_row <= {region_row[5:1], 1'b1};
+        end else if (next_row_read) begin
             read_row <= read_row + 6'd1;
         end
     end
@@ -388,34 +434,34 @@ module mfe_tri_seq #(
         if (!reset_n) begin
             active <= 1'b0;
             head_ready <= 1'b0;
-            rows_ready <= 1'b0;
+            head_row_read <= 1'b0;
             error_meshlet <= 1'b0;
             triangles_left <= 7'd0;
             first_triangle <= 7'd0;
             offset_select <= 16'd1;
             read_issue <= 1'b0;
-            return_a <= 1'b0;
+            rows_left <= 4'd0;
             return_b <= 1'b0;
             range_error <= 1'b0;
             slot_release <= 1'b0;
         end else begin
-            head_ready <= mq_valid & (mq_error_meshlet | head_complete);
-            return_a <= start_read;
-            return_b <= read_issue;
-            read_issue <= start_read | (fire & crossing & ~last_pair);
+            head_ready <= mq_valid & (mq_error_meshlet | head_complete) & ~start;
+            head_row_read <= (head_row_read | read_ahead) & ~start;
+            return_b <= start_read | read_issue;
+            read_issue <= next_row_read;
             range_error <= fire & (|out_of_range);
             slot_release <= pop & pack_tag[32] & ~pack_zero;
 
             if (start) begin
                 active <= 1'b1;
-                rows_ready <= mq_error_meshlet;
                 error_meshlet <= mq_error_meshlet;
                 triangles_left <= mq_error_meshlet ? 7'd1 : mq_triangle_count;
                 first_triangle <= 7'd0;
                 offset_select <= 16'd1;
+                rows_left <= mq_error_meshlet ? 4'd0 : start_rows_left;
             end else begin
-                if (return_a) begin
-                    rows_ready <= 1'b1;
+                if (next_row_read) begin
+                    rows_left <= rows_left - 4'd1;
                 end
 
                 if (fire) begin

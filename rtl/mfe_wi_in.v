@@ -2,6 +2,7 @@
 module mfe_wi_in (
     input  wire        clk,
     input  wire        reset_n,
+    input  wire        scan_en,
     input  wire        wi_valid,
     output wire        wi_ready,
     input  wire [63:0] wi_data,
@@ -58,16 +59,32 @@ module mfe_wi_in (
     end
 
     // SKID DATA
-    always @(posedge clk) begin
-        if (pop & skid_full)
-            head_data_q <= next_data_q;
-        else if (port_move & (fill_q == 2'd0 | (fill_q == 2'd1 & pop)))
-            head_data_q <= port_data_q;
+    wire head_shift = pop & skid_full;
+    wire head_load = head_shift | (port_move & (fill_q == 2'd0 | (fill_q == 2'd1 & pop)));
+    wire next_load = port_move & ((fill_q == 2'd1 & ~pop) | (skid_full & pop));
+    wire head_clk;
+    wire next_clk;
+
+    mfe_clock_gate u_head_gate (
+        .clk         (clk),
+        .enable      (head_load),
+        .test_enable (scan_en),
+        .gated_clk   (head_clk)
+    );
+
+    mfe_clock_gate u_next_gate (
+        .clk         (clk),
+        .enable      (next_load),
+        .test_enable (scan_en),
+        .gated_clk   (next_clk)
+    );
+
+    always @(posedge head_clk) begin
+        head_data_q <= head_shift ? next_data_q : port_data_q;
     end
 
-    always @(posedge clk) begin
-        if (port_move & ((fill_q == 2'd1 & ~pop) | (skid_full & pop)))
-            next_data_q <= port_data_q;
+    always @(posedge next_clk) begin
+        next_data_q <= port_data_q;
     end
 
     // OUTPUTS

@@ -2,7 +2,7 @@ ROOT := $(abspath ../../..)
 BUILD ?= $(ROOT)/build/h6/apb
 SEEDS ?= 1 2 3 4
 VERILATOR := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY --x-initial unique -j 4
-SOURCES := $(ROOT)/rtl/mfe_apb.v $(ROOT)/rtl/mfe_cfg.v
+SOURCES := $(ROOT)/rtl/mfe_apb.v $(ROOT)/rtl/mfe_cfg.v mfe_clock_gate.v
 SYNCHRONISERS := $(ROOT)/rtl/mfe_sync.v $(ROOT)/rtl/mfe_reset_sync.v
 JITTER_SYNCHRONISERS := jitter/mfe_sync.v jitter/mfe_reset_sync.v
 
@@ -11,7 +11,7 @@ JITTER_SYNCHRONISERS := jitter/mfe_sync.v jitter/mfe_reset_sync.v
 all: lint run run_jitter
 
 lint:
-	verilator --lint-only -Wall --top-module mfe_cfg $(ROOT)/rtl/mfe_cfg.v $(ROOT)/rtl/mfe_sync.v
+	verilator --lint-only -Wall --top-module mfe_cfg $(ROOT)/rtl/mfe_cfg.v $(ROOT)/rtl/mfe_sync.v mfe_clock_gate.v
 	verilator --lint-only -Wall -Wno-UNUSEDSIGNAL --top-module mfe_apb $(ROOT)/rtl/mfe_apb.v $(ROOT)/rtl/mfe_sync.v
 
 # RTL synchronisers, then synchronisers that are one edge late at random

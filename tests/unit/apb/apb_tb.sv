@@ -33,6 +33,7 @@ module apb_tb;
     reg  accept_event = 1'b0;
     reg  culled_event = 1'b0;
     reg  pair_event = 1'b0;
+    reg  last_pair_event = 1'b0;
     reg  desc_error = 1'b0;
     reg  count_error = 1'b0;
     reg  index_error = 1'b0;
@@ -97,6 +98,7 @@ module apb_tb;
     mfe_cfg u_cfg (
         .clk                (clk),
         .reset_n            (reset_n),
+        .scan_en            (1'b0),
         .apb_reset_n        (apb_reset_n),
         .main_reset_copy_n  (main_reset_copy_n),
         .request_toggle     (request_toggle),
@@ -109,6 +111,7 @@ module apb_tb;
         .accept_event       (accept_event),
         .culled_event       (culled_event),
         .pair_event         (pair_event),
+        .last_pair_event    (last_pair_event),
         .desc_error         (desc_error),
         .count_error        (count_error),
         .index_error        (index_error),
@@ -141,6 +144,7 @@ module apb_tb;
     reg [31:0] model [0:63];
     reg [31:0] other [0:63];
     reg        unsure [0:63];
+    int        in_flight = 0;                  // meshlets accepted and not yet culled or sent
 
     function automatic bit mapped(input int word);
         return word == 0 || word == 1 || (word >= 4 && word <= 13) || (word >= 16 && word <= 18)
@@ -163,7 +167,7 @@ module apb_tb;
 
     function automatic bit expect_refused(input int word, input bit write, input [31:0] data);
         bit locked;
-        locked = model[0][0] | (unit_busy != 3'd0);
+        locked = model[0][0] | (unit_busy != 3'd0) | (in_flight != 0);
         if (!mapped(word))
             return 1'b1;
         if (!write)
@@ -182,6 +186,11 @@ module apb_tb;
             model[word] = 32'd0;
             unsure[word] = 1'b0;
         end
+        in_flight = 0;
+    endtask
+
+    task automatic model_busy;
+        model[1][8] = (unit_busy != 3'd0) | (in_flight != 0);
     endtask
 
     bit state_known = 1'b0;                    // every state register written once
@@ -323,20 +332,40 @@ module apb_tb;
             6: vertex_error = 1'b1;
             7: range_error = 1'b1;
             8: id_error = 1'b1;
+            10: last_pair_event = 1'b1;
+            11: begin
+                accept_event = 1'b1;
+                last_pair_event = 1'b1;
+            end
+            12: begin
+                culled_event = 1'b1;
+                last_pair_event = 1'b1;
+            end
+            13: begin
+                accept_event = 1'b1;
+                culled_event = 1'b1;
+                last_pair_event = 1'b1;
+            end
             default: begin
                 desc_error = 1'b1;
                 count_error = 1'b1;
             end
         endcase
         @(negedge clk);
-        {accept_event, culled_event, pair_event, desc_error, count_error} = 5'd0;
+        {accept_event, culled_event, pair_event, last_pair_event, desc_error, count_error} = 6'd0;
         {index_error, vertex_error, range_error, id_error} = 4'd0;
     endtask
 
     task automatic model_event(input int which);
         case (which)
-            0: model[4] = model[4] + 1;
-            1: model[5] = model[5] + 1;
+            0: begin
+                model[4] = model[4] + 1;
+                in_flight++;
+            end
+            1: begin
+                model[5] = model[5] + 1;
+                in_flight--;
+            end
             2: model[6] = model[6] + 1;
             3: begin
                 model[1][0] = 1'b1;
@@ -350,11 +379,42 @@ module apb_tb;
             6: model[1][3] = 1'b1;
             7: model[1][4] = 1'b1;
             8: model[1][5] = 1'b1;
+            10: in_flight--;
+            11: model[4] = model[4] + 1;
+            12: begin
+                model[5] = model[5] + 1;
+                in_flight = in_flight - 2;
+            end
+            13: begin
+                model[4] = model[4] + 1;
+                model[5] = model[5] + 1;
+                in_flight--;
+            end
             default: begin
                 model[1][1:0] = 2'b11;
                 model[7] = model[7] + 1;
             end
         endcase
+        model_busy;
+    endtask
+
+    // A random event that keeps the meshlets in flight between 0 and 85, the
+    // most that the block can hold.
+    function automatic int random_event;
+        int which;
+        which = $urandom_range(0, 13);
+        if (which == 0 && in_flight >= 85)
+            which = 10;
+        if ((which == 1 || which == 10 || which == 13) && in_flight == 0)
+            which = 0;
+        if (which == 12 && in_flight < 2)
+            which = 0;
+        return which;
+    endfunction
+
+    task automatic event_and_model(input int which);
+        pulse(which);
+        model_event(which);
     endtask
 
     // HANDSHAKE MONITOR
@@ -600,6 +660,70 @@ module apb_tb;
         read(1);
     endtask
 
+    // BUSY TEST
+    // Meshlets enter on accept_event and leave on culled_event or
+    // last_pair_event, in any combination within one cycle.
+    task automatic locked_writes;
+        write($urandom_range(32, 55), $urandom);
+        write($urandom_range(8, 13), $urandom);
+        write($urandom_range(16, 18), $urandom);
+        write(0, {29'd0, ~model[0][2:1], 1'b0});
+    endtask
+
+    task automatic busy_test;
+        read(1);
+        locked_writes;
+        event_and_model(0);
+        read(1);
+        locked_writes;
+        event_and_model(10);
+        read(1);
+        locked_writes;
+        event_and_model(0);
+        event_and_model(0);
+        event_and_model(11);
+        read(1);
+        event_and_model(13);
+        read(1);
+        event_and_model(12);
+        read(1);
+        locked_writes;
+
+        // the most meshlets in flight, then leaving one at a time
+        // At 64 a counter of six bits would read zero.
+        for (int k = 0; k < 85; k++) begin
+            event_and_model(0);
+            if (in_flight == 64) begin
+                read(1);
+                locked_writes;
+            end
+        end
+        read(1);
+        read(4);
+        locked_writes;
+        while (in_flight > 1)
+            event_and_model($urandom_range(0, 1) ? 1 : 10);
+        read(1);
+        locked_writes;
+        event_and_model(1);
+        read(1);
+        read(5);
+        locked_writes;
+
+        // a main reset empties the count
+        event_and_model(0);
+        event_and_model(0);
+        read(1);
+        to_drive;
+        rst_n = 1'b0;
+        #(reset_ns);
+        rst_n = 1'b1;
+        model_main_reset;
+        #(60.0);
+        read(1);
+        locked_writes;
+    endtask
+
     // DIRECTED TESTS
     reg [31:0] rdata_any;
     bit        error_any;
@@ -692,7 +816,7 @@ module apb_tb;
         for (int bit_index = 0; bit_index < 3; bit_index++) begin
             unit_busy = 3'd1 << bit_index;
             clk_cycles(3);
-            model[1][8] = 1'b1;
+            model_busy;
             read(1);
             write($urandom_range(32, 55), $urandom);
             write($urandom_range(8, 13), $urandom);
@@ -701,10 +825,13 @@ module apb_tb;
             write(0, {29'd0, model[0][2:1], 1'b0});
             unit_busy = 3'd0;
             clk_cycles(3);
-            model[1][8] = 1'b0;
+            model_busy;
             read(1);
             write($urandom_range(16, 18), $urandom);
         end
+
+        // BUSY from meshlets in flight
+        busy_test;
 
         // sticky status bits and counters
         for (int which = 0; which < 10; which++) begin
@@ -712,11 +839,8 @@ module apb_tb;
             model_event(which);
             read(1);
         end
-        for (int k = 0; k < 300; k++) begin
-            int which = $urandom_range(0, 9);
-            pulse(which);
-            model_event(which);
-        end
+        for (int k = 0; k < 300; k++)
+            event_and_model(random_event());
         clk_cycles(3);
         for (int word = 4; word < 8; word++)
             read(word);
@@ -744,11 +868,8 @@ module apb_tb;
         read(1);
 
         // preset_n alone keeps the clk side, rst_n alone keeps the state registers
-        for (int k = 0; k < 20; k++) begin
-            int which = $urandom_range(0, 9);
-            pulse(which);
-            model_event(which);
-        end
+        for (int k = 0; k < 20; k++)
+            event_and_model(random_event());
         write(0, 32'h6);
         clk_cycles(3);
         to_drive;

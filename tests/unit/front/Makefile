@@ -10,7 +10,7 @@ BENCHES := wi_in ar_arb r_in desc_fetch
 all: lint $(BENCHES)
 
 lint:
-	for unit in $(BENCHES); do verilator --lint-only -Wall -Wno-UNUSEDSIGNAL $(ROOT)/rtl/mfe_$$unit.v || exit 1; done
+	for unit in $(BENCHES); do verilator --lint-only -Wall -Wno-UNUSEDSIGNAL --top-module mfe_$$unit $(ROOT)/rtl/mfe_$$unit.v mfe_clock_gate.v || exit 1; done
 
 $(BENCHES): %: $(BUILD)/%/bench
 	@for seed in $(SEEDS); do \
@@ -19,6 +19,6 @@ $(BENCHES): %: $(BUILD)/%/bench
 		grep -v '^-' $(BUILD)/$@/seed$$seed.log | tail -n 1 | grep -q "^BENCH PASS" || exit 1; \
 	done
 
-$(BUILD)/%/bench: %_tb.sv $(ROOT)/rtl/mfe_%.v
+$(BUILD)/%/bench: %_tb.sv $(ROOT)/rtl/mfe_%.v mfe_clock_gate.v
 	mkdir -p $(BUILD)/$*
-	$(VERILATOR) --top-module $*_tb -Mdir $(BUILD)/$* -o bench $*_tb.sv $(ROOT)/rtl/mfe_$*.v > $(BUILD)/$*/build.log 2>&1 || (tail -n 30 $(BUILD)/$*/build.log; exit 1)
+	$(VERILATOR) --top-module $*_tb -Mdir $(BUILD)/$* -o bench $*_tb.sv $(ROOT)/rtl/mfe_$*.v mfe_clock_gate.v > $(BUILD)/$*/build.log 2>&1 || (tail -n 30 $(BUILD)/$*/build.log; exit 1)

@@ -32,6 +32,7 @@ module ar_arb_tb;
     mfe_ar_arb dut (
         .clk(clk),
         .reset_n(reset_n),
+        .scan_en(1'b0),
         .desc_ar_valid(desc_valid),
         .desc_ar_ready(desc_ready),
         .desc_ar_addr(desc_request[39:0]),

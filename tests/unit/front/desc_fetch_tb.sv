@@ -73,6 +73,7 @@ module desc_fetch_tb;
     mfe_desc_fetch dut (
         .clk(clk),
         .reset_n(reset_n),
+        .scan_en(1'b0),
         .in_valid(in_valid),
         .in_ready(in_ready),
         .in_data(in_data),

@@ -35,6 +35,7 @@ module r_in_tb;
     mfe_r_in dut (
         .clk(clk),
         .reset_n(reset_n),
+        .scan_en(1'b0),
         .axi_rvalid(axi_rvalid),
         .axi_rready(axi_rready),
         .axi_rdata(axi_rdata),

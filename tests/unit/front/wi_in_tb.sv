@@ -28,6 +28,7 @@ module wi_in_tb;
     mfe_wi_in dut (
         .clk(clk),
         .reset_n(reset_n),
+        .scan_en(1'b0),
         .wi_valid(wi_valid),
         .wi_ready(wi_ready),
         .wi_data(wi_data),

@@ -20,6 +20,7 @@ module gather_tb;
     bit    grid_lists;
     bit    directed_offsets;
     bit    full_lists;
+    real   cycles_limit;
 
     // CLOCK AND RESET
     logic clk = 1'b0;
@@ -102,7 +103,7 @@ module gather_tb;
     logic         scan_en = 1'b0;
 
     mfe_gather u_gather (
-        .clk (clk), .reset_n (reset_n),
+        .clk (clk), .reset_n (reset_n), .scan_en (scan_en),
         .in_valid (in_valid), .in_ready (in_ready), .in_culled (in_culled), .in_bypass (in_bypass), .in_side (in_side),
         .cfg_vi_base (cfg_vi_base), .cfg_tri_base (cfg_tri_base), .cfg_vb_base (cfg_vb_base),
         .ar_valid (ar_valid), .ar_ready (ar_ready), .ar_addr (ar_addr), .ar_size (ar_size), .ar_id (ar_id),
@@ -120,7 +121,7 @@ module gather_tb;
     );
 
     mfe_index_pack u_pack (
-        .clk (clk), .reset_n (reset_n),
+        .clk (clk), .reset_n (reset_n), .scan_en (scan_en),
         .job_valid (job_valid), .job_ready (job_ready), .job_region (job_region), .job_offset (job_offset),
         .job_lines (job_lines), .job_rows (job_rows),
         .list_valid (list_valid), .list_ready (list_ready), .beat_data (beat_data), .beat_resp (beat_resp),
@@ -935,6 +936,7 @@ module gather_tb;
         grid_lists = 1'b0;
         directed_offsets = 1'b0;
         full_lists = 1'b0;
+        cycles_limit = 0.0;
         case (test_name)
             "random": ;
             "grid": grid_lists = 1'b1;
@@ -949,8 +951,8 @@ module gather_tb;
                 bypass_pct = 0;
                 meshlet_total = 120;
             end
-            "rate_random", "rate_grid": begin
-                grid_lists = (test_name == "rate_grid");
+            "rate_random", "rate_grid", "rate_latency": begin
+                grid_lists = (test_name != "rate_random");
                 full_lists = 1'b1;
                 ar_ready_pct = 100;
                 row_ready_pct = 100;
@@ -959,6 +961,13 @@ module gather_tb;
                 bypass_pct = 0;
                 release_delay_max = 0;
                 meshlet_total = 200;
+                // At the sustained workload's fixed latency the gather must keep ahead of the
+                // sequencer, which takes about 35 cycles for such a meshlet.
+                if (test_name == "rate_latency") begin
+                    latency_min = 24;
+                    latency_max = 24;
+                    cycles_limit = 36.0;
+                end
             end
             default: begin
                 $display("BENCH FAIL unknown test %s", test_name);
@@ -1034,6 +1043,9 @@ module gather_tb;
             fail($sformatf("%0d groups expected but never issued", expected_groups.size()));
         if (fill_checks == 0 || checked_banks == 0 || checked_rows == 0 || groups_checked == 0)
             fail("nothing was checked");
+        if (cycles_limit > 0.0 && real'(last_complete_cycle - first_take_cycle) / survivors.size() > cycles_limit)
+            fail($sformatf("%0.2f cycles a meshlet, limit %0.2f", real'(last_complete_cycle - first_take_cycle) / survivors.size(),
+                           cycles_limit));
         $display("RESULT test=%s seed=%0d meshlets=%0d survivors=%0d errors_meshlets=%0d culled=%0d",
                  test_name, seed, meshlet_total, survivors.size(), outputs.size() - survivors.size(), culled_taken);
         $display("RESULT reads: vertex=%0d triangle=%0d index=%0d groups_checked=%0d fills_checked=%0d records_checked=%0d list_bytes_checked=%0d",

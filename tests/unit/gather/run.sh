@@ -8,7 +8,7 @@ verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module ga
     "$root/rtl/mfe_gather.v" "$root/rtl/mfe_index_pack.v" "$root/rtl/mfe_fill_xbar.v" > "$build/verilate.log"
 passed=0
 failed=0
-for test in random grid errors offsets rate_random rate_grid; do
+for test in random grid errors offsets rate_random rate_grid rate_latency; do
     for seed in 1 2 3; do
         if "$build/Vgather_tb" +test=$test +seed=$seed > "$build/$test.$seed.log" && grep -q '^BENCH PASS' "$build/$test.$seed.log"; then
             passed=$((passed + 1))

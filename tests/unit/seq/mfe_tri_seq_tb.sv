@@ -237,10 +237,13 @@ module mfe_tri_seq_tb;
     logic         tri_ready = 1'b0;
     logic [383:0] tri_data;
     logic [39:0]  tri_tag;
+    logic         pair_event;
+    logic         last_pair_event;
 
     mfe_tri_seq #(.WINDOW(WINDOW)) u_seq (
         .clk               (clk),
         .reset_n           (reset_n),
+        .scan_en           (1'b0),
         .mq_valid          (mq_valid),
         .mq_ready          (mq_ready),
         .mq_slot           (mq_slot),
@@ -289,6 +292,7 @@ module mfe_tri_seq_tb;
     mfe_tri_pack #(.WINDOW(WINDOW)) u_pack (
         .clk         (clk),
         .reset_n     (reset_n),
+        .scan_en     (1'b0),
         .window_data (window_data),
         .pack_valid  (pack_valid),
         .pack_entry  (pack_entry),
@@ -299,7 +303,9 @@ module mfe_tri_seq_tb;
         .tri_valid   (tri_valid),
         .tri_ready   (tri_ready),
         .tri_data    (tri_data),
-        .tri_tag     (tri_tag)
+        .tri_tag     (tri_tag),
+        .pair_event      (pair_event),
+        .last_pair_event (last_pair_event)
     );
 
     always #0.5 clk = ~clk;
@@ -467,6 +473,16 @@ module mfe_tri_seq_tb;
     logic [383:0] want_data;
     logic         second;
     int           slot;
+    logic         expect_pair_event = 1'b0;
+    logic         expect_last_pair_event = 1'b0;
+    int           pair_event_count = 0;
+    int           last_pair_event_count = 0;
+    int           last_pairs = 0;
+    int           last_fire_cycle = -1;
+    int           last_fire_pairs = 0;
+    int           gap;
+    int           gap_cycles = 0;
+    int           gap_count = 0;
 
     always @(posedge clk) begin
         if (reset_n) begin
@@ -508,6 +524,21 @@ module mfe_tri_seq_tb;
             if (u_seq.fire) begin
                 fire_cycles.push_back(cycle);
             end
+
+            // Idle index-read cycles between meshlets
+            if (u_seq.fire && last_fire_cycle >= 0) begin
+                gap = cycle - last_fire_cycle - 1;
+                gap_cycles += gap;
+                gap_count += int'(gap > 0);
+                if (WINDOW >= 3 && ready_percent == 100 && test_name == "clean" && gap != 0 && last_fire_pairs >= 3) begin
+                    fail($sformatf("%0d idle cycles after a meshlet of %0d pairs in a run without conflicts", gap, last_fire_pairs));
+                end
+                last_fire_cycle = -1;
+            end
+            if (u_seq.fire && u_seq.last_pair) begin
+                last_fire_cycle = cycle;
+                last_fire_pairs = int'(u_seq.first_triangle) / 2 + 1;
+            end
             if (pack_valid && pack_ready) begin
                 latency = cycle - fire_cycles.pop_front();
                 latency_min = (latency < latency_min) ? latency : latency_min;
@@ -522,6 +553,15 @@ module mfe_tri_seq_tb;
                     fail($sformatf("pair latency %0d for one pair with six reads in one bank", latency));
                 end
             end
+
+            // Counter events one edge after each transfer
+            if (pair_event !== expect_pair_event || last_pair_event !== expect_last_pair_event) begin
+                fail($sformatf("pair events %b %b where %b %b were expected", pair_event, last_pair_event, expect_pair_event, expect_last_pair_event));
+            end
+            pair_event_count += int'(pair_event);
+            last_pair_event_count += int'(last_pair_event);
+            expect_pair_event = tri_valid && tri_ready;
+            expect_last_pair_event = tri_valid && tri_ready && tri_tag[32];
 
             // Port rule: held pair unchanged until taken
             if (held && (!tri_valid || {tri_tag, tri_data} !== held_pair)) begin
@@ -567,6 +607,7 @@ module mfe_tri_seq_tb;
                     end
                     last_out_cycle = cycle;
                     if (want_tag[32]) begin
+                        last_pairs++;
                         out_meshlet++;
                         out_pair = 0;
                     end else begin
@@ -619,11 +660,14 @@ module mfe_tri_seq_tb;
         if (released != normal_meshlets) fail($sformatf("%0d releases for %0d meshlets", released, normal_meshlets));
         if (range_error_count != expected_range_errors) fail($sformatf("%0d range errors, expected %0d", range_error_count, expected_range_errors));
         if (received_triangles != expected_triangles) fail("triangle count differs");
+        if (pair_event_count != received_pairs) fail($sformatf("%0d pair events for %0d pairs", pair_event_count, received_pairs));
+        if (last_pair_event_count != last_pairs || last_pairs != meshlet_count) fail($sformatf("%0d last pair events for %0d meshlets", last_pair_event_count, meshlet_count));
 
         rate = real'(received_triangles) / real'(last_out_cycle - first_mq_cycle + 1);
         $display("test %s window %0d seed %0d ready %0d%%: %0d meshlets, %0d pairs, %0d triangles, %0d range errors",
                  test_name, WINDOW, seed, ready_percent, meshlet_count, received_pairs, received_triangles, range_error_count);
         $display("triangles per cycle %0.3f (%0d cycles from the first meshlet to the last pair)", rate, last_out_cycle - first_mq_cycle + 1);
+        $display("idle cycles between meshlets %0d, after %0d of %0d meshlets", gap_cycles, gap_count, meshlet_count - 1);
         $display("pair latency min %0d max %0d mean %0.2f", latency_min, latency_max, real'(latency_sum) / real'(latency_count));
         for (int j = 0; j < 32; j++) begin
             if (latency_histogram[j] > 0) $display("  latency %0d: %0d pairs", j, latency_histogram[j]);
