@@ -49,7 +49,7 @@
       "+test=reset_apb +seed=3",
       "+test=reset_both +seed=4",
       "+test=apb",
-      "+test=ready_random +seed=5"
+      "+test=cull_edges"
     ]
   },
   "spec": "doc/spec.rst",

@@ -5,6 +5,8 @@ import sys
 from pathlib import Path
 
 from model import mfe_model
+from model.cull import SIGN_BIT, cull_meshlet, plane_distance
+from model.fma import QUIET_NAN, POSITIVE_INFINITY
 from model.mfe_model import (CTRL_CONE, CTRL_ENABLE, CTRL_FRUSTUM, LINE_BYTES, WINDOW_LINES, Memory, State,
                              descriptor_bytes)
 from model.workload import Meshlet, Workload, float_word, grid_triangles, snorm8, word_float
@@ -189,8 +191,21 @@ class Case:
             raise ValueError(f"{self.name}: line {line:#x} is outside the case's window")
         return line % WINDOW_LINES
 
+    def run_model(self):
+        """The model's result, and the number of pairs that each work item sends."""
+        model = mfe_model.Model(self.memory, self.state, self.ctrl)
+        result = mfe_model.Result()
+        item_pairs = []
+        for work_item in self.work_items:
+            before = len(result.pairs)
+            if self.ctrl & CTRL_ENABLE:
+                result.meshlets += 1
+                model.meshlet(work_item, result)
+            item_pairs.append(len(result.pairs) - before)
+        return result, item_pairs
+
     def write(self, directory):
-        result = mfe_model.run(self.memory, self.state, self.ctrl, self.work_items)
+        result, item_pairs = self.run_model()
         folder = directory / self.name
         if folder.exists():
             shutil.rmtree(folder)
@@ -217,6 +232,7 @@ class Case:
             "err.hex": [f"{line:08x}" for line in errors],
             "exp.hex": [f"{p.tag:010x}{p.data if p.data_defined else 0:096x}" for p in result.pairs],
             "status.hex": [f"{w:08x}" for w in counts],
+            "item_pairs.hex": [f"{n:08x}" for n in item_pairs],
         }
         for name, content in files.items():
             (folder / name).write_text("".join(line + "\n" for line in content))
@@ -508,10 +524,166 @@ def mixed_case():
     return case
 
 
+# CULL EDGES
+
+# The ulp of the carry-pattern distances is 2^-20, so they lie between 8 and 16.
+PATTERN_ULP = -20
+EDGE_PLANES = [plane((1, 0, 0), -0.75 * 2.0 ** PATTERN_ULP), plane((0, 1, 0), -0.5 * 2.0 ** PATTERN_ULP),
+               plane((-1, 0, 1), 0.0), plane((0, -1, 1), 0.0),
+               plane((0, 0, 1), -0.5), plane((0, 0, -1), 1000.0)]
+EDGE_CAMERA = [float_word(2.0), float_word(3.0), float_word(10.0)]
+LARGEST_FINITE = 0x7F7FFFFF
+ZERO_CUTOFF_CONE = 0
+
+
+def edge_culls(case, sphere, cone):
+    return cull_meshlet(sphere, cone, case.state.planes, case.state.camera, True, True)
+
+
+def threshold_radius(case, center, cone):
+    """The least radius word that is not culled, when a radius of zero is culled."""
+    if not edge_culls(case, center + [0], cone):
+        return None
+    low = 0
+    high = LARGEST_FINITE
+    if edge_culls(case, center + [high], cone):
+        return None
+    while high - low > 1:
+        middle = (low + high) // 2
+        if edge_culls(case, center + [middle], cone):
+            low = middle
+        else:
+            high = middle
+    return high
+
+
+def carry_patterns():
+    """24-bit significands with every bit set but one, and with every bit set."""
+    return [(1 << 24) - 1 - (1 << k) for k in range(23)] + [(1 << 24) - 1]
+
+
+def cull_edges_case():
+    case = Case("cull_edges", "Meshlets of one or two triangles whose plane distances and cone test values lie "
+                "within a few ulps of the cull decision, plane distances whose rounding carries through "
+                "every significand bit, and zero, subnormal, infinite and NaN sphere inputs.", 0x0C0E0, SEED + 8)
+    generator = case.random
+    case.state.planes = [list(p) for p in EDGE_PLANES]
+    case.state.camera = list(EDGE_CAMERA)
+
+    # every meshlet shares one list of two triangles, sending one or both, and one vertex-index list
+    records = case.new_records(3)
+    list_start = case.take_list(2)
+    index_start = case.take_indices(3)
+    case.write_list(list_start, bytes((0, 1, 2, 2, 1, 0)))
+
+    def add_edge_meshlet(sphere, cone, want=None):
+        if want is not None and edge_culls(case, sphere, cone) != want:
+            raise ValueError(f"cull_edges: sphere {[f'{w:08x}' for w in sphere]} does not give culled={want}")
+        corners = bytes((0, 1, 2, 2, 1, 0)[:3 * (1 + generator.randrange(2))])
+        case.add_meshlet(corners, records, sphere=sphere, cone=cone, meshlet_id=len(case.work_items),
+                         list_start=list_start, index_start=index_start)
+
+    # Planes 0 and 1 give x + d and y + d, rounded once. Each pattern P is the significand before
+    # rounding, with a rounding increment (0.75 ulp above P on plane 0, a tie on plane 1), and the
+    # radius is one ulp either side of the distance. Four meshlets in a row reach both cull pipes
+    # with each side.
+    for axis, fraction in ((0, 0.75), (1, 0.5)):
+        for pattern in carry_patterns():
+            position = [generator.uniform(20.0, 40.0), generator.uniform(20.0, 40.0), generator.uniform(50.0, 80.0)]
+            position[axis] = -pattern * 2.0 ** PATTERN_ULP
+            center = [float_word(v) for v in position]
+            rounded = pattern if fraction == 0.5 and pattern % 2 == 0 else pattern + 1
+            distance = plane_distance(case.state.planes[axis], center + [0])
+            if word_float(distance) != -rounded * 2.0 ** PATTERN_ULP:
+                raise ValueError(f"cull_edges: pattern {pattern:06x} rounds to {distance:08x}")
+            radius = distance ^ SIGN_BIT
+            for step in (1, -1, -1, 1):
+                add_edge_meshlet(center + [radius + step], ZERO_CUTOFF_CONE, step < 0)
+
+    # frustum edges: centers outside one plane, radius within three ulps of the decision, culled in the
+    # order yes, no, no, yes so that both pipes see both outcomes
+    frustum_made = 0
+    while frustum_made < 40:
+        depth = generator.uniform(5.0, 300.0)
+        position = [generator.uniform(-0.3, 1.3) * depth, generator.uniform(-0.3, 1.3) * depth, depth]
+        if generator.random() < 0.2:
+            position[2] = generator.choice((generator.uniform(-5.0, 0.5), generator.uniform(1000.0, 1100.0)))
+        center = [float_word(v) for v in position]
+        cone = cone_word([generator.uniform(-1, 1) for _ in range(3)], generator.randrange(-128, 128))
+        threshold = threshold_radius(case, center, cone)
+        if threshold is None or threshold < 0x00800000 + 3:
+            continue
+        culled = (frustum_made + frustum_made // 2) % 2 == 0
+        step = generator.randrange(3)
+        add_edge_meshlet(center + [threshold - 1 - step if culled else threshold + step], cone, culled)
+        frustum_made += 1
+
+    # cone edges: centers well inside the frustum, axis near the view vector
+    camera = [word_float(w) for w in case.state.camera]
+    cone_made = 0
+    while cone_made < 40:
+        depth = generator.uniform(20.0, 200.0)
+        position = [generator.uniform(0.2, 0.8) * depth, generator.uniform(0.2, 0.8) * depth, depth]
+        view = [position[i] - camera[i] for i in range(3)]
+        length = math.sqrt(sum(v * v for v in view))
+        axis = [view[i] / length + generator.uniform(-0.15, 0.15) for i in range(3)]
+        norm = math.sqrt(sum(a * a for a in axis))
+        cone = cone_word([a / norm for a in axis], generator.randrange(1, 120))
+        center = [float_word(v) for v in position]
+        threshold = threshold_radius(case, center, cone)
+        if threshold is None or threshold < 0x00800000 + 3:
+            continue
+        if any(word_float(plane_distance(p, center + [0])) < 2 * word_float(threshold) for p in case.state.planes):
+            continue
+        culled = (cone_made + cone_made // 2) % 2 == 0
+        step = generator.randrange(3)
+        add_edge_meshlet(center + [threshold - 1 - step if culled else threshold + step], cone, culled)
+        cone_made += 1
+
+    # zero, subnormal, infinite and NaN inputs
+    on_plane = float_word(0.75 * 2.0 ** PATTERN_ULP)
+    inside = [float_word(30.0), float_word(40.0), float_word(60.0)]
+    at_camera = list(case.state.camera)
+    infinity = POSITIVE_INFINITY
+    pointing = cone_word((0.0, 0.0, 1.0), 127)
+    specials = [
+        ([on_plane, inside[1], inside[2], 0x00000000], ZERO_CUTOFF_CONE),
+        ([on_plane, inside[1], inside[2], 0x80000000], ZERO_CUTOFF_CONE),
+        ([on_plane, inside[1], inside[2], 0x80000001], ZERO_CUTOFF_CONE),
+        ([on_plane, inside[1], inside[2], 0x807FFFFF], ZERO_CUTOFF_CONE),
+        ([on_plane, inside[1], inside[2], 0x80800000], ZERO_CUTOFF_CONE),
+        ([on_plane - 1, inside[1], inside[2], 0x00000001], ZERO_CUTOFF_CONE),
+        ([0x00000001, inside[1], inside[2], on_plane], ZERO_CUTOFF_CONE),
+        ([0x80400000, inside[1], inside[2], on_plane - 1], ZERO_CUTOFF_CONE),
+        ([infinity, inside[1], inside[2], float_word(1.0)], ZERO_CUTOFF_CONE),
+        ([inside[0], inside[1], infinity, float_word(1.0)], ZERO_CUTOFF_CONE),
+        ([inside[0], inside[1], infinity | SIGN_BIT, float_word(1.0)], ZERO_CUTOFF_CONE),
+        ([infinity, infinity, infinity, float_word(1.0)], ZERO_CUTOFF_CONE),
+        ([QUIET_NAN, inside[1], inside[2], float_word(1.0)], pointing),
+        ([inside[0], 0x7F800001, inside[2], float_word(1.0)], pointing),
+        ([inside[0], inside[1], 0xFFC00000, float_word(1.0)], pointing),
+        (inside + [QUIET_NAN], pointing),
+        (inside + [infinity], pointing),
+        (inside + [infinity | SIGN_BIT], ZERO_CUTOFF_CONE),
+        ([float_word(-1.0e6), inside[1], inside[2], LARGEST_FINITE], pointing),
+        (at_camera + [0x80800000], pointing),
+        (at_camera + [0x80000000], pointing),
+        (at_camera + [0x80000001], pointing),
+        (at_camera + [0x00000000], cone_word((0.0, 0.0, 1.0), 0x80)),
+        ([at_camera[0], at_camera[1], float_word(18.0), 0x00000000], pointing),
+        ([at_camera[0], at_camera[1], float_word(18.0), 0x00800000], pointing),
+        ([at_camera[0], at_camera[1], float_word(18.0), float_word(1.0)], pointing),
+        (inside + [float_word(1.0)], OPEN_CONE),
+    ]
+    for sphere, cone in specials:
+        add_edge_meshlet(sphere, cone)
+    return case
+
+
 # MAIN
 
 CASES = [workload_case, grid_patch_case, unaligned_case, errors_case, dup_index_case, slot_reuse_case,
-         mixed_case]
+         mixed_case, cull_edges_case]
 
 
 def main(arguments):

@@ -29,3 +29,10 @@ model = ["tb/models/fakeregfile_64x64.v"]
 scheme = "reset"
 from = ["rst_n", "preset_n"]
 reason = "both resets are asynchronous pins and enter two-flop synchronisers on their own clocks"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain flops and are stitched into chains after placement; the RTL ties scan_out low"

@@ -10,6 +10,10 @@ module mfe_tb;
   localparam int MEMORY_LINES = 16384;
   localparam int QUEUE_DEPTH = 128;
   localparam int READ_LATENCY = 24;
+  localparam int RANDOM_LATENCY_LOW = 5;
+  localparam int RANDOM_LATENCY_HIGH = 120;
+  localparam int SLOW_LIST_LOW = 250;
+  localparam int SLOW_LIST_HIGH = 400;
   localparam int STALL_CYCLES = 20000;
   localparam longint CYCLE_CAP = 3000000;
   localparam int APB_CYCLE_CAP = 3000;
@@ -42,6 +46,11 @@ module mfe_tb;
   localparam int CHECK_NONE = 0;
   localparam int CHECK_ERROR = 1;
   localparam int CHECK_DATA = 2;
+
+  // READ LATENCY MODES
+  localparam int LATENCY_FIXED = 0;
+  localparam int LATENCY_RANDOM = 1;
+  localparam int LATENCY_SLOW_LIST = 2;
 
   // READY AND GAP MODES
   localparam int READY_HIGH = 0;
@@ -143,6 +152,7 @@ module mfe_tb;
   bit verbose = 1'b0;
   bit bench_ready = 1'b0;
   logic [63:0] random_state = 64'h9E37_79B9_7F4A_7C15;
+  logic [63:0] poll_state = 64'hD1B5_4A32_D192_ED03;
 
   // CASE DATA
   logic [31:0] info [0:15];
@@ -164,6 +174,9 @@ module mfe_tb;
   int data_error_pair_total = 0;
   logic [31:0] case_status [0:5];
   bit status_known = 1'b0;
+  logic [31:0] item_pairs [0:MAX_ITEMS-1];
+  int pairs_before_item [0:MAX_ITEMS];
+  int item_of_pair [0:MAX_PAIRS-1];
 
   // STATE REGISTER SHADOW
   logic [31:0] shadow [0:STATE_REGISTERS-1];
@@ -196,6 +209,7 @@ module mfe_tb;
   // SOURCE STATE
   bit source_on = 1'b0;
   bit gap_mode = 1'b0;
+  bit long_gaps = 1'b0;
   bit offering = 1'b0;
   int gap_left = 0;
   int item_next = 0;
@@ -220,6 +234,7 @@ module mfe_tb;
 
   // L1 MODEL STATE
   int ar_mode = READY_HIGH;
+  int latency_mode = LATENCY_FIXED;
   logic [39:0] read_address [0:63][0:QUEUE_DEPTH-1];
   longint read_due [0:63][0:QUEUE_DEPTH-1];
   int read_head [0:63];
@@ -275,12 +290,23 @@ module mfe_tb;
 
   // RANDOM NUMBERS
 
+  function automatic logic [63:0] xorshift(input logic [63:0] state);
+    state = state ^ (state << 13);
+    state = state ^ (state >> 7);
+    state = state ^ (state << 17);
+    return state;
+  endfunction
+
   function automatic int unsigned random_below(input int unsigned limit);
-    random_state = random_state ^ (random_state << 13);
-    random_state = random_state ^ (random_state >> 7);
-    random_state = random_state ^ (random_state << 17);
+    random_state = xorshift(random_state);
     if (limit == 0) return 0;
     return random_state[63:32] % limit;
+  endfunction
+
+  // STATUS polls draw from their own sequence, so they leave the traffic of a run as it was.
+  function automatic int unsigned poll_below(input int unsigned limit);
+    poll_state = xorshift(poll_state);
+    return poll_state[63:32] % limit;
   endfunction
 
   function automatic real random_ns(input real low, input real high);
@@ -382,6 +408,22 @@ module mfe_tb;
       if (case_status[5] == 32'hFFFF_FFFF) fail({base, "status.hex holds fewer than six words"});
       status_known = 1'b1;
     end
+
+    // pairs that each work item sends, zero for a culled meshlet
+    for (int i = 0; i < MAX_ITEMS; i++) item_pairs[i] = 32'hFFFF_FFFF;
+    require_file({base, "item_pairs.hex"});
+    $readmemh({base, "item_pairs.hex"}, item_pairs);
+    pairs_before_item[0] = 0;
+    for (int i = 0; i < item_total; i++) begin
+      if (item_pairs[i] == 32'hFFFF_FFFF) begin
+        fail({base, "item_pairs.hex is shorter than info.hex says"});
+        break;
+      end
+      for (int k = 0; k < int'(item_pairs[i]) && pairs_before_item[i] + k < MAX_PAIRS; k++)
+        item_of_pair[pairs_before_item[i] + k] = i;
+      pairs_before_item[i + 1] = pairs_before_item[i] + int'(item_pairs[i]);
+    end
+    if (pairs_before_item[item_total] != pair_total) fail({base, "item_pairs.hex disagrees with the pairs in exp.hex"});
 
     triangle_total = 0;
     last_pair_total = 0;
@@ -583,7 +625,8 @@ module mfe_tb;
         if (gap_left > 0) begin
           gap_left = gap_left - 1;
         end else if (gap_mode && random_below(4) == 0) begin
-          gap_left = random_below(12);
+          // long gaps leave a work item alone in the block, so each unit holds it by itself in turn
+          gap_left = long_gaps && random_below(3) == 0 ? 300 + int'(random_below(300)) : int'(random_below(12));
         end else begin
           offering = 1'b1;
           wi_data <= work_items[item_next];
@@ -609,6 +652,8 @@ module mfe_tb;
                      want_tag, want_tag[23:0], want_tag[30:24], want_tag[31], want_tag[32], want_tag[33], want_tag[34]));
       note($sformatf("  seen tag     %010h (meshlet %06h, triangle %0d, second %0b, last %0b, error %0b, error meshlet %0b)",
                      tri_tag, tri_tag[23:0], tri_tag[30:24], tri_tag[31], tri_tag[32], tri_tag[33], tri_tag[34]));
+      note($sformatf("  expected pair %0d comes from work item %0d, which sends %0d pairs; %0d work items before it are culled",
+                     pair_next, item_of_pair[pair_next], item_pairs[item_of_pair[pair_next]], culled_before(item_of_pair[pair_next])));
       fail($sformatf("pair %0d of %0d has the wrong tag", pair_next, pair_total));
       return;
     end
@@ -624,6 +669,13 @@ module mfe_tb;
     last_pair_cycle = cycle;
     progress_cycle = cycle;
   endtask
+
+  function automatic int culled_before(input int item);
+    int total;
+    total = 0;
+    for (int i = 0; i < item && i < item_total; i++) total += int'(item_pairs[i] == 32'd0);
+    return total;
+  endfunction
 
   function automatic bit next_ready(input int mode);
     case (mode)
@@ -685,6 +737,13 @@ module mfe_tb;
     if ({1'b0, axi_araddr[11:0]} + (13'd1 << axi_arsize) > 13'h1000) fail($sformatf("read at %010h crosses a 4 KB boundary", axi_araddr));
   endtask
 
+  // Beats of one ID keep issue order, since only the head of each queue is offered.
+  function automatic int read_latency(input int id);
+    if (latency_mode == LATENCY_FIXED) return READ_LATENCY;
+    if (latency_mode == LATENCY_SLOW_LIST && id == 1) return SLOW_LIST_LOW + int'(random_below(SLOW_LIST_HIGH - SLOW_LIST_LOW + 1));
+    return RANDOM_LATENCY_LOW + int'(random_below(RANDOM_LATENCY_HIGH - RANDOM_LATENCY_LOW + 1));
+  endfunction
+
   task automatic accept_request();
     int id;
     int slot;
@@ -694,7 +753,7 @@ module mfe_tb;
     if (read_count[id] >= QUEUE_DEPTH) fail($sformatf("more than %0d reads outstanding on ID %0d", QUEUE_DEPTH, id));
     slot = (read_head[id] + read_count[id]) % QUEUE_DEPTH;
     read_address[id][slot] = axi_araddr;
-    read_due[id][slot] = cycle + READ_LATENCY;
+    read_due[id][slot] = cycle + read_latency(id);
     read_count[id] = read_count[id] + 1;
     reads_accepted = reads_accepted + 1;
     progress_cycle = cycle;
@@ -995,6 +1054,8 @@ module mfe_tb;
     logic [31:0] want;
     logic [31:0] mask;
     apb_read(STATUS, 1'b0, status);
+    if (status[BUSY] && traffic_done() && outstanding_reads() == 0)
+      fail($sformatf("%s: STATUS.BUSY reads 1 after every pair has been sent, with no read outstanding", what));
     want = 32'd0;
     mask = 32'hFFFF_FFFF;
     want[DESC_ERROR] = descriptor_error_beats > 0;
@@ -1035,6 +1096,51 @@ module mfe_tb;
     end
   endtask
 
+  // BUSY is 1 from the acceptance of a work item until its last pair has been sent or it has been culled.
+  // Pairs still owed at the end of a STATUS read by work items accepted before its start, or a CULLED
+  // count read after it below the culled work items among them, mean that BUSY was 1 all through the read,
+  // wherever the clk side took its sample.
+  task automatic poll_busy_in_traffic();
+    int accepted;
+    int owed;
+    int judged;
+    int polls;
+    logic [31:0] status;
+    logic [31:0] culled;
+    judged = 0;
+    polls = 0;
+    while (!traffic_done()) begin
+      case (poll_below(3))
+        0: begin
+          accepted = item_next;
+          while (item_next == accepted && item_next < item_total && !traffic_done()) @(posedge clk);
+          wait_clk(int'(poll_below(200)));
+        end
+        1: wait_clk(int'(poll_below(100)));
+        default: ;
+      endcase
+      if (traffic_done()) break;
+      accepted = item_next;
+      owed = pairs_before_item[accepted];
+      apb_read(STATUS, 1'b0, status);
+      apb_read(CULLED, 1'b0, culled);
+      polls++;
+      if (int'(culled) > culled_before(item_next)) begin
+        fail($sformatf("CULLED reads %0d while the %0d work items accepted so far hold %0d that the reference model culls",
+                       culled, item_next, culled_before(item_next)));
+        break;
+      end
+      if (pair_next < owed || int'(culled) < culled_before(accepted)) begin
+        judged++;
+        if (!status[BUSY])
+          fail($sformatf("STATUS.BUSY reads 0 while %0d accepted work items still owe %0d pairs and %0d culls (STATUS %08h)",
+                         accepted, owed - pair_next, culled_before(accepted) - int'(culled), status));
+      end
+    end
+    note($sformatf("STATUS polled %0d times in traffic, %0d of them with work items in flight", polls, judged));
+    if (judged == 0) fail("bench: no STATUS poll fell while accepted work items were in flight");
+  endtask
+
   // TESTS
 
   task automatic test_stream(input int tri_setting, input int ar_setting, input bit gaps, input bit figure);
@@ -1045,6 +1151,7 @@ module mfe_tb;
     configure();
     enable();
     start_traffic();
+    poll_busy_in_traffic();
     finish_case(test_name);
     print_rate(figure);
   endtask
@@ -1457,6 +1564,9 @@ module mfe_tb;
       wait_clk(200);
     end
     if (status[BUSY]) fail("STATUS.BUSY stays 1 after the accepted work items should have drained");
+    if (pair_next != pairs_before_item[item_next])
+      fail($sformatf("STATUS.BUSY reads 0 while %0d accepted work items still owe %0d pairs",
+                     item_next, pairs_before_item[item_next] - pair_next));
     apb_read(MESHLETS, 1'b0, data);
     apb_expect(PAIRS, 32'(pair_next), 32'hFFFF_FFFF, "PAIRS after draining");
     if (item_next != int'(data)) fail($sformatf("MESHLETS is %0d but %0d work items were accepted", data, item_next));
@@ -1508,6 +1618,7 @@ module mfe_tb;
     int stream_ar;
     bit stream_gaps;
     bit stream_figure;
+    string latency_name;
     for (int index = 0; index < STATE_REGISTERS; index++) shadow[index] = 32'd0;
     for (int id = 0; id < 64; id++) begin
       read_head[id] = 0;
@@ -1519,16 +1630,33 @@ module mfe_tb;
     verbose = $test$plusargs("verbose");
     random_state = 64'h9E37_79B9_7F4A_7C15 ^ {32'd0, seed} ^ ({32'd0, seed} << 29);
     if (random_state == 64'd0) random_state = 64'd1;
+    poll_state = poll_state ^ {seed, 32'd0};
     note($sformatf("test %s, seed %0d", test_name, seed));
 
     case (test_name)
       "errors", "apb": load_case("errors");
       "reset_main", "reset_apb", "reset_both", "ready_random": load_case("mixed");
       "workload", "workload_stall": load_case("workload");
-      "grid_patch", "unaligned", "dup_index", "slot_reuse": load_case(test_name);
+      "grid_patch", "unaligned", "dup_index", "slot_reuse", "cull_edges": load_case(test_name);
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     initial_reset();
+
+    // L1 read latency: the workload's fixed figure, or random per read, with triangle lists held back
+    case (test_name)
+      "ready_random", "unaligned", "dup_index": latency_mode = LATENCY_SLOW_LIST;
+      "reset_main", "reset_apb", "reset_both", "cull_edges": latency_mode = LATENCY_RANDOM;
+      default: latency_mode = LATENCY_FIXED;
+    endcase
+    if ($value$plusargs("latency=%s", latency_name)) begin
+      case (latency_name)
+        "fixed": latency_mode = LATENCY_FIXED;
+        "random": latency_mode = LATENCY_RANDOM;
+        "slow_list": latency_mode = LATENCY_SLOW_LIST;
+        default: fail($sformatf("unknown latency mode %s", latency_name));
+      endcase
+    end
+    note($sformatf("L1 latency mode %0d", latency_mode));
 
     stream = 1'b1;
     stream_tri = READY_HIGH;
@@ -1546,6 +1674,11 @@ module mfe_tb;
       "dup_index": begin
         stream_tri = READY_RANDOM;
         stream_gaps = 1'b1;
+      end
+      "cull_edges": begin
+        stream_tri = READY_RANDOM;
+        stream_gaps = 1'b1;
+        long_gaps = 1'b1;
       end
       "slot_reuse": stream_tri = READY_STRETCHES;
       default: stream = 1'b0;
