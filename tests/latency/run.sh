@@ -3,7 +3,7 @@ set -u
 
 mode=${1:-rtl}
 root=$(cd "$(dirname "$0")/../.." && pwd)
-out=${BUILD_DIR:-$root/build/h9}/latency/$mode
+out=${BUILD_DIR:-$root/build/checks}/latency/$mode
 cells=$FLOW_HOME/platforms/asap7/verilog/stdcell
 rm -rf "$out"
 mkdir -p "$out"

@@ -1,5 +1,5 @@
 ROOT := $(abspath ../../..)
-BUILD ?= $(ROOT)/build/h6/apb
+BUILD ?= $(ROOT)/build/unit/apb
 SEEDS ?= 1 2 3 4
 VERILATOR := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY --x-initial unique -j 4
 SOURCES := $(ROOT)/rtl/mfe_apb.v $(ROOT)/rtl/mfe_cfg.v mfe_clock_gate.v

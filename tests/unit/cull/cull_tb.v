@@ -142,7 +142,7 @@ module cull_tb;
 
     initial begin
         if (!$value$plusargs("vectors=%s", vector_file)) begin
-            vector_file = "build/h2/cull_vectors";
+            vector_file = "build/unit/cull/cull_vectors";
         end
         if (!$value$plusargs("seed=%d", seed)) begin
             seed = 1;

@@ -62,7 +62,7 @@ module fma_tb;
     // STIMULUS
     initial begin
         if (!$value$plusargs("vectors=%s", vector_file)) begin
-            vector_file = "build/h2/fma_vectors.hex";
+            vector_file = "build/unit/cull/fma_vectors.hex";
         end
         if (!$value$plusargs("seed=%d", seed)) begin
             seed = 1;

@@ -1,7 +1,7 @@
 #!/bin/sh
 set -e
 cd "$(dirname "$0")/../../.."
-out=${OUT:-build/h2}
+out=${OUT:-build/unit/cull}
 build=$out/cull_sim
 mkdir -p "$build"
 

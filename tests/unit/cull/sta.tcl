@@ -1,8 +1,8 @@
 set top $::env(TOP)
-foreach file [glob build/h2/lib/*.lib] {
+foreach file [glob build/unit/cull/lib/*.lib] {
     read_liberty $file
 }
-read_verilog build/h2/synth/$top.v
+read_verilog build/unit/cull/synth/$top.v
 link_design $top
 
 create_clock -name clk -period 941 [get_ports clk]

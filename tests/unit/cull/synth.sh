@@ -3,8 +3,8 @@ set -e
 cd "$(dirname "$0")/../../.."
 top=$1
 shift
-out=build/h2/synth
-lib=build/h2/lib
+out=build/unit/cull/synth
+lib=build/unit/cull/lib
 mkdir -p "$out" "$lib"
 
 for group in AO OA SIMPLE INVBUF; do

@@ -1,5 +1,5 @@
 ROOT := $(abspath ../../..)
-BUILD ?= $(ROOT)/build/h4/unit
+BUILD ?= $(ROOT)/build/unit/front
 SEEDS ?= 1 2 3
 VERILATOR := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --x-initial unique -j 4
 

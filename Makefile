@@ -1,0 +1,188 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DEFAULT_GOAL := place
+
+# TOOLS AND SETTINGS
+FLOW_HOME ?= /opt/orfs/flow
+YOSYS ?= yosys
+OPENROAD ?= openroad
+SIGNOFF ?= signoff
+THREADS ?= 8
+CULL_PIPES ?= 2
+RTL_DIR ?= rtl
+
+BUILD := build/mfe
+STAMPS := $(BUILD)/stamps
+LOGS := $(BUILD)/logs
+SDC_FUNC := sdc/mfe.func.sdc
+SDC_SHIFT := sdc/mfe.shift.sdc
+
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+export FLOW_HOME
+export RESULTS_DIR := $(BUILD)
+export REPORTS_DIR := $(BUILD)/reports
+export THREADS CULL_PIPES RTL_DIR SDC_FUNC SDC_SHIFT
+export CLOCK_PERIOD_PS := 941
+
+RTL_FILES = $(sort $(wildcard $(RTL_DIR)/*.v))
+SETTINGS = THREADS=$(THREADS) CULL_PIPES=$(CULL_PIPES) RTL_DIR=$(RTL_DIR)
+OPENROAD_RUN = $(OPENROAD) -no_init -exit
+
+# FLOW STAGES
+# A stage runs again only when the content of one of its inputs or the settings change. Its stamp holds the hash
+# of both, and every stage lists the previous stage's output among its inputs.
+# stage NAME, INPUTS, OUTPUT, COMMAND
+define stage
+	@mkdir -p $(STAMPS) $(LOGS)
+	@hash=$$( { echo "$(SETTINGS) $(4)"; sha256sum $(2); } | sha256sum | cut -d' ' -f1 ); \
+	if [ -f $(3) ] && [ "$$(cat $(STAMPS)/$(1) 2>/dev/null)" = "$$hash" ]; then \
+		echo "$(1): up to date"; \
+	else \
+		rm -f $(STAMPS)/$(1); \
+		echo "$(1): running, log in $(LOGS)/$(1).log"; \
+		if ! $(4) > $(LOGS)/$(1).log 2>&1; then tail -n 40 $(LOGS)/$(1).log; echo "$(1): FAILED"; exit 1; fi; \
+		echo "$$hash" > $(STAMPS)/$(1); \
+		grep -E '^(SYNTH|FLOORPLAN|MACRO|SCAN|PLACE) ' $(LOGS)/$(1).log | head -n 20 || true; \
+	fi
+endef
+
+.PHONY: synth floorplan pdn scan global_place place
+
+synth:
+	$(call stage,synth,$(RTL_FILES) flow/synth.tcl,$(BUILD)/1_synth.v,$(YOSYS) -c flow/synth.tcl)
+
+floorplan: synth
+	$(call stage,floorplan,$(BUILD)/1_synth.v flow/setup.tcl flow/floorplan.tcl,$(BUILD)/2_floorplan.odb,$(OPENROAD_RUN) flow/floorplan.tcl)
+
+pdn: floorplan
+	$(call stage,pdn,$(BUILD)/2_floorplan.odb flow/setup.tcl flow/pdn.tcl,$(BUILD)/3_pdn.odb,$(OPENROAD_RUN) flow/pdn.tcl)
+
+scan: pdn
+	$(call stage,scan,$(BUILD)/3_pdn.odb $(BUILD)/1_synth_synchronisers.txt flow/setup.tcl flow/scan.tcl,$(BUILD)/4_scan.odb,$(OPENROAD_RUN) flow/scan.tcl)
+
+global_place: scan
+	$(call stage,global_place,$(BUILD)/4_scan.odb $(SDC_FUNC) flow/setup.tcl flow/global_place.tcl,$(BUILD)/5_1_global_place.odb,$(OPENROAD_RUN) flow/global_place.tcl)
+
+# The picture is drawn offscreen, since the machine has no display.
+place: global_place
+	$(call stage,place,$(BUILD)/5_1_global_place.odb $(SDC_FUNC) flow/setup.tcl flow/place.tcl,$(BUILD)/5_place.odb,QT_QPA_PLATFORM=offscreen $(OPENROAD_RUN) flow/place.tcl)
+
+# FLOW CHECKS
+# CI runs the flow through global placement and holds the result to the constraints, the macros, the supply and
+# the floorplan and scan targets.
+PLACED_ODB ?= $(BUILD)/5_1_global_place.odb
+FLOORPLAN_CASE := tests/cases/floorplan/queue_ram_on_west_edge.tcl
+
+.PHONY: ci-flow flow-checks check-floorplan check-floorplan-bad signoff-early
+
+ci-flow: global_place
+	$(MAKE) --no-print-directory flow-checks check-floorplan check-floorplan-bad
+
+flow-checks:
+	@mkdir -p $(LOGS)
+	CHECK_ODB=$(PLACED_ODB) CHECK_SDC=$(SDC_FUNC) $(OPENROAD_RUN) flow/ci_checks.tcl > $(LOGS)/checks_func.log 2>&1 \
+		|| { grep -E '^(FAIL|Error)' $(LOGS)/checks_func.log; exit 1; }
+	@grep -E '^(PASS|INFO func)' $(LOGS)/checks_func.log
+	CHECK_ODB=$(PLACED_ODB) CHECK_SDC=$(SDC_SHIFT) $(OPENROAD_RUN) flow/ci_checks.tcl > $(LOGS)/checks_shift.log 2>&1 \
+		|| { grep -E '^(FAIL|Error)' $(LOGS)/checks_shift.log; exit 1; }
+	@grep -E '^(PASS|INFO shift)' $(LOGS)/checks_shift.log
+
+check-floorplan:
+	@mkdir -p $(LOGS)
+	CHECK_PLACED=$(PLACED_ODB) $(OPENROAD_RUN) flow/check_floorplan.tcl > $(LOGS)/check_floorplan.log 2>&1 \
+		|| { grep -E '^(FAIL|Error)' $(LOGS)/check_floorplan.log; exit 1; }
+	@grep -E '^(PASS|FAIL)' $(LOGS)/check_floorplan.log
+
+# The committed bad case moves the queue SRAM onto the west edge and turns its pins west. The check must fail on it.
+check-floorplan-bad:
+	@mkdir -p $(LOGS)
+	@if CHECK_PLACED=$(PLACED_ODB) CHECK_EDIT=$(FLOORPLAN_CASE) $(OPENROAD_RUN) flow/check_floorplan.tcl \
+		> $(LOGS)/check_floorplan_bad.log 2>&1; then \
+		echo "check_floorplan passed the bad case $(FLOORPLAN_CASE)"; exit 1; \
+	fi
+	@grep -E '^FAIL' $(LOGS)/check_floorplan_bad.log
+	@grep -q '^FAIL .*u_queue_ram' $(LOGS)/check_floorplan_bad.log
+	@echo "check_floorplan failed on the bad case, as it must"
+
+signoff-early: place
+	$(SIGNOFF) run signoff/mfe.toml --early $(BUILD)/5_place.odb --out build/signoff_early
+
+# REFERENCE MODEL AND CASES
+# tests/cases/ holds generated files: `make cases` rewrites them from the model, and `make cases-check` fails when
+# the committed ones differ from what the model gives.
+CASE_NAMES := workload grid_patch unaligned errors dup_index slot_reuse mixed cull_edges
+
+.PHONY: model model-bad cases cases-check
+
+# The Murphi models run outside CI: every configuration of model/murphi/runs.txt must give its stated outcome.
+model:
+	sh model/murphi/run.sh build/model
+
+# The deliberate bad runs file expects a pass where the model must find a deadlock.
+model-bad:
+	@if sh model/murphi/run.sh build/model_bad tests/cases/model/bad_runs.txt; then \
+		echo "the model runner passed a bad expectation"; exit 1; fi
+	@echo "the model runner failed on the bad expectation, as it must"
+
+cases:
+	python3 -m model.cases
+
+cases-check:
+	rm -rf build/cases
+	python3 -m model.cases build/cases
+	for name in $(CASE_NAMES); do diff -r build/cases/$$name tests/cases/$$name || exit 1; done
+
+# SIGN-OFF GROUPS ON THE SOURCES
+.PHONY: bench mutants coverage
+
+bench:
+	$(SIGNOFF) run signoff/mfe.toml --only lock,design,bench --out build/signoff/bench -j $(THREADS)
+
+mutants:
+	$(SIGNOFF) run signoff/mfe.toml --only mutants --out build/signoff/mutants -j $(THREADS)
+
+coverage:
+	$(SIGNOFF) run signoff/mfe.toml --only coverage --out build/signoff/coverage -j $(THREADS)
+
+# OWN CHECKS
+# Each check has a bad input that must make it fail.
+NETLIST ?= $(BUILD)/1_synth.v
+VT_ODB ?= $(BUILD)/5_place.odb
+
+.PHONY: xcheck xcheck-netlist xcheck-bad latency latency-netlist latency-bad check-vt check-vt-bad
+
+xcheck:
+	tests/xcheck/run.sh rtl
+
+xcheck-netlist:
+	tests/xcheck/run.sh netlist $(NETLIST)
+
+xcheck-bad:
+	tests/xcheck/run.sh bad
+
+latency:
+	tests/latency/run.sh rtl
+
+latency-netlist:
+	tests/latency/run.sh netlist $(NETLIST)
+
+latency-bad:
+	tests/latency/run.sh bad
+
+check-vt:
+	VT_ODB=$(VT_ODB) $(OPENROAD_RUN) flow/check_vt.tcl
+
+# The light database passes only if fill, decaps, taps and macros are left out; the heavy one must fail.
+check-vt-bad:
+	mkdir -p build/vt
+	VT_CASE=light VT_CASE_ODB=build/vt/slvt_light.odb $(OPENROAD_RUN) tests/cases/vt/vt_case.tcl
+	VT_CASE=heavy VT_CASE_ODB=build/vt/slvt_heavy.odb $(OPENROAD_RUN) tests/cases/vt/vt_case.tcl
+	VT_ODB=build/vt/slvt_light.odb $(OPENROAD_RUN) flow/check_vt.tcl
+	VT_ODB=build/vt/slvt_heavy.odb $(OPENROAD_RUN) flow/check_vt.tcl > build/vt/heavy.log 2>&1; \
+	status=$$?; cat build/vt/heavy.log; \
+	test $$status -ne 0 && grep -q "^FAIL check_vt: SLVT is" build/vt/heavy.log
+
+# CLEAN
+.PHONY: clean-flow
+clean-flow:
+	rm -rf $(BUILD)
