@@ -1,0 +1,44 @@
+Runs
+====
+
+One row for each run of the flow that decided something. Timing is at SS with
+5% OCV and 30 ps setup uncertainty, on placement parasitics with ideal clocks
+unless the stage says otherwise. Area is standard-cell area after synthesis,
+without the macros (4,984.8 um2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - Cells
+     - Area (um2)
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Record
+   * - 1
+     - ab7fc94
+     - global placement
+     - 99,364 (synthesis)
+     - 13,623.9
+     - not repaired
+     - not repaired
+     - not run
+     - not run
+     - not run
+     - ``trial_synthesis.rst``
+   * - 2
+     - fe601e7
+     - placement with repair
+     - 79,579 (synthesis), 84,549 (placed)
+     - 12,313.5
+     - +3.3
+     - 0
+     - -8.3 (ideal clocks)
+     - not run
+     - not run
+     - ``first_placement.rst``

@@ -1,0 +1,41 @@
+# Groton-MFE
+
+Groton-MFE is the meshlet fetch and culling front end of one graphics processing cluster of a mesh-shading GPU. It takes meshlet work items from task dispatch, reads each meshlet's descriptor from the cluster's L1 over an AXI4 read master, culls the meshlet against six frustum planes and its normal cone on two FP32 fused multiply-add pipes, gathers the vertex records of the survivors into eight vertex banks, and sends triangle pairs with their six vertex records to primitive setup. It is one flat block on ASAP7, timed at 941 ps (1.0625 GHz) at the SS corner, with ten SRAM macros. The RTL is Verilog, and the flow is our own Yosys and OpenROAD Tcl, one script per stage, driven by make.
+
+<img src="runs/place.png" width="300" alt="Placed block: the eight vertex banks in two columns at the center, the index SRAM in the north-east and the queue SRAM at the south edge">
+
+The block is **not signed off**. The table gives each target of the requirements against what has been measured, with the commit of each figure.
+
+| Target | Requirement | Measured | Commit | State |
+|---|---|---|---|---|
+| Main clock, setup at SS, 5% OCV, 30 ps uncertainty | 941 ps | WNS +3.3 ps, TNS 0 at placement (ideal clocks) | fe601e7 | met at placement; routed timing not yet run |
+| Hold at SS and FF, 8 ps uncertainty | no violation | -8.3 ps at placement, before the clock tree | fe601e7 | open |
+| Sustained workload (40% culled) | at least 1.5 triangles a cycle | 1.616 | c308632 | met |
+| Sequencer model on the workload | at least 1.6 | 1.855 (window of 3) | 46613b1 | met |
+| Fill latency, beat to bank | at most 4 cycles | 3 (RTL and synthesised netlist) | 791e61d | met |
+| Pair latency, index read to output register | at most 8 cycles | 3 without conflicts, 8 at worst (six reads in one bank) | 791e61d | met |
+| Outline | 4:3, taller than wide, 46% starting utilisation | core 167.9 x 224.1 um at 45.96% | fe601e7 | met |
+| SLVT share | at most 25% of cells | 0.1% at placement | fe601e7 | met |
+| Planned size | about 48,000 placed cells | 84,549 | fe601e7 | open (see runs/trial_synthesis.rst) |
+| Static IR drop | at most 3% per rail | not run | | open |
+| DRC, LVS, routing | clean | not run | | open |
+
+Runs and their records are in [runs/](runs/runs.rst). The design is specified in [doc/spec.rst](doc/spec.rst), its ports and registers in [doc/interface.rst](doc/interface.rst), the review of the plan in [doc/design_review.rst](doc/design_review.rst), and the notes for the top-level owner in [doc/integration.rst](doc/integration.rst).
+
+## Tools
+
+The project needs the machine's `signoff` command, which is its sign-off: only `SIGNOFF PASS` counts as signed off. It also uses Yosys (with read_slang), OpenROAD, Verilator, Icarus Verilog, KLayout, Python 3 and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME/platforms/asap7`, used where it lies. `make model` needs rumur (Debian package `rumur`) and runs outside CI.
+
+## Commands
+
+| Command | What it does |
+|---|---|
+| `bash .ci/run` | The test command: sign-off's lock, design, bench, mutants and coverage checks, the generated cases and our own checks on the RTL, the flow through global placement with its checks, and the early sign-off |
+| `make place` | Synthesis, floorplan, power grid, scan flop replacement, placement with repair (`build/mfe/`) |
+| `make ci-flow` | The flow through global placement, with the constraint, macro, supply, floorplan and scan checks |
+| `make bench`, `make mutants`, `make coverage` | Sign-off groups on the sources |
+| `make xcheck`, `make latency`, `make check-vt` | Our own checks: four-state run after reset, latencies at the macro pins, SLVT share; each has a `-bad` target that must fail |
+| `make model` | The Murphi models of the gather and sequencer protocols |
+| `make cases` | Regenerates `tests/cases/` from the reference model |
+
+`build/` should be a link to a folder outside the checkout (for example under `/var/cache`), so that runs keep their results and clean checkouts start empty.
