@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/mfe/1_synth.v"
-odb = "build/mfe/6_final.odb"
-gds = "build/mfe/6_final.gds"
+odb = "build/mfe/9_final.odb"
+gds = "build/mfe/9_final.gds"
 
 # MODES
 [[mode]]
@@ -29,6 +29,39 @@ model = ["tb/models/fakeregfile_64x64.v"]
 scheme = "reset"
 from = ["rst_n", "preset_n"]
 reason = "both resets are asynchronous pins and enter two-flop synchronisers on their own clocks"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.request_toggle_reg", "u_cfg.acknowledge_toggle_reg"]
+reason = "the APB request and acknowledge toggles, each into a two-flop synchroniser in the other domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reset_sync_main.sync_second_q_reg", "u_reset_sync_apb.sync_second_q_reg", "u_apb.u_main_reset_sync.sync_second_q_reg"]
+reason = "each synchronised reset is carried into the other domain through a synchroniser of its own, to clear that side of the handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.request_address[*]_reg", "u_apb.request_wdata[*]_reg", "u_apb.request_write_reg"]
+gated_by = ["u_cfg.u_request_sync.sync_second_q_reg"]
+reason = "request held by the APB side from before its toggle until the acknowledge returns; the clk side samples it only after the synchronised toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg.response_data[*]_reg", "u_cfg.response_error_reg"]
+gated_by = ["u_apb.u_acknowledge_sync.sync_second_q_reg"]
+reason = "response held by the clk side from before its acknowledge toggle until the next request; the APB side samples it only after the synchronised acknowledge"
+
+# PORTS THAT CARRY CONSTANTS OR ARE NOT READ
+[[allow]]
+what = "constant_output"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "axi_araddr[4]", "axi_arlen", "axi_arburst", "axi_arsize[2]"]
+reason = "every read is one beat (arlen 0) of an aligned half line or line (INCR, arsize 5 or 6), as the interface note specifies"
+
+[[allow]]
+what = "unread_input"
+names = ["wi_data[0]", "wi_data[1]", "wi_data[2]", "wi_data[3]", "wi_data[4]", "apb_paddr[0]", "apb_paddr[1]", "apb_penable", "axi_rlast", "axi_rresp[0]"]
+reason = "the interface note ignores these: descriptor address bits [4:0], APB byte address bits, rlast of single-beat reads, and the EXOKAY bit (taken as OKAY); every access has wait states, so pready is never high in the setup phase and penable need not be read"
 
 # SCAN
 [[inserted]]
