@@ -115,3 +115,41 @@ are those of the top-level testbench (``+test=NAME``).
        from synchroniser outputs, and the minimum lengths include the delay.
      - ``reset_main``, ``reset_apb``, ``reset_both`` (port changes only after
        clock edges); the crossing check of sign-off.
+
+Questions left open by the review
+---------------------------------
+
+The review also named six suspicions that it could not show. Each was settled
+as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - Question
+     - Outcome
+     - Shown by
+   * - Does the FMA latency fit the cone test's chain into 32 slots?
+     - Yes. With the clock-gated operand register a dependent operation
+       issues six slots later, and the longest chain of six operations ends
+       at slot 30.
+     - cull unit bench at one to three pipes
+   * - Can north-edge pins use the horizontal layers M4 and M6?
+     - Yes, placed one by one on the top track of each layer, since the pin
+       placer refuses horizontal layers on that edge.
+     - floorplan check (pin layers and sides)
+   * - Do M6 straps over the bank columns take the crossbar tracks?
+     - Not judged yet; it needs the routed design.
+     - open
+   * - Is IR drop worst at the bank columns?
+     - Not judged yet; static IR drop has not been run.
+     - open
+   * - Can AR and R deadlock through a shared buffer?
+     - Yes, if a vertex-index list read is issued without a list buffer
+       entry reserved for it: the list beat blocks the R channel, the vertex
+       beats behind it cannot free their IDs, and grouping waits for an ID.
+       Every list read is now issued with a reserved entry.
+     - ``gather.m`` with the credit off (deadlock) and on (no error)
+   * - How is the unused triangle of an odd last pair masked?
+     - Bit 31 of ``tri_tag`` is 0 and ``tri_data`` bits [383:192] are zero.
+     - every bench case with an odd triangle count
