@@ -217,6 +217,7 @@ module mfe_tb;
   bit restart_valid = 1'b0;
   bit hold_until_release = 1'b0;
   bit expect_wi_closed = 1'b0;
+  bit reset_acted = 1'b0;
   bit first_item_seen = 1'b0;
   longint first_item_cycle = 0;
 
@@ -559,7 +560,9 @@ module mfe_tb;
       if (tri_valid) fail("tri_valid is high while the main reset holds the ports closed");
     end
 
-    if (expect_wi_closed && wi_ready && !closed)
+    // Nothing is judged before the first reset has acted, since a netlist starts in a random state.
+    if (closed) reset_acted = 1'b1;
+    if (expect_wi_closed && wi_ready && !closed && reset_acted)
       fail("wi_ready is high while CTRL.ENABLE is 0");
 
     if (cycle - progress_cycle > STALL_CYCLES)
