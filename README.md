@@ -20,6 +20,10 @@ The block is **not signed off**. The table gives each target of the requirements
 | Static IR drop | at most 3% per rail | not run | | open |
 | DRC, LVS, routing | clean | not run | | open |
 
+## RTL freeze
+
+The RTL is frozen at commit 791e61d. At 46% starting utilisation and 4:3, taller than wide, it gives a core of 167.940 x 224.100 um (width x height) inside a die of 170.100 x 227.352 um, which is the outline from now on. The flat block's sign-off timing is its flat timing: there is no hierarchy of hardened partitions.
+
 Runs and their records are in [runs/](runs/runs.rst). The design is specified in [doc/spec.rst](doc/spec.rst), its ports and registers in [doc/interface.rst](doc/interface.rst), the review of the plan in [doc/design_review.rst](doc/design_review.rst), and the notes for the top-level owner in [doc/integration.rst](doc/integration.rst).
 
 ## Tools
