@@ -42,11 +42,11 @@ define stage
 		echo "$(1): running, log in $(LOGS)/$(1).log"; \
 		if ! $(4) > $(LOGS)/$(1).log 2>&1; then tail -n 40 $(LOGS)/$(1).log; echo "$(1): FAILED"; exit 1; fi; \
 		echo "$$hash" > $(STAMPS)/$(1); \
-		grep -E '^(SYNTH|FLOORPLAN|MACRO|SCAN|PLACE) ' $(LOGS)/$(1).log | head -n 20 || true; \
+		grep -E '^(SYNTH|FLOORPLAN|MACRO|SCAN|PLACE|CTS|ROUTE|FINISH|VIEWS) ' $(LOGS)/$(1).log | head -n 20 || true; \
 	fi
 endef
 
-.PHONY: synth floorplan pdn scan global_place place
+.PHONY: synth floorplan pdn scan global_place place stitch cts route finish views
 
 synth:
 	$(call stage,synth,$(RTL_FILES) flow/synth.tcl,$(BUILD)/1_synth.v,$(YOSYS) -c flow/synth.tcl)
@@ -66,6 +66,40 @@ global_place: scan
 # The picture is drawn offscreen, since the machine has no display.
 place: global_place
 	$(call stage,place,$(BUILD)/5_1_global_place.odb $(SDC_FUNC) flow/setup.tcl flow/place.tcl,$(BUILD)/5_place.odb,QT_QPA_PLATFORM=offscreen $(OPENROAD_RUN) flow/place.tcl)
+
+# The chains are stitched by location on the placed design, and scan_en is buffered there.
+stitch: place
+	$(call stage,stitch,$(BUILD)/5_place.odb $(BUILD)/1_synth_synchronisers.txt $(SDC_FUNC) flow/setup.tcl flow/scan_stitch.tcl,$(BUILD)/6_stitch.odb,$(OPENROAD_RUN) flow/scan_stitch.tcl)
+
+cts: stitch
+	$(call stage,cts,$(BUILD)/6_stitch.odb $(SDC_FUNC) flow/setup.tcl flow/cts.tcl,$(BUILD)/7_cts.odb,$(OPENROAD_RUN) flow/cts.tcl)
+
+route: cts
+	$(call stage,route,$(BUILD)/7_cts.odb $(SDC_FUNC) flow/setup.tcl flow/route.tcl,$(BUILD)/8_route.odb,$(OPENROAD_RUN) flow/route.tcl)
+
+finish: route
+	$(call stage,finish,$(BUILD)/8_route.odb flow/setup.tcl flow/finish.tcl,$(BUILD)/9_final.gds,$(OPENROAD_RUN) flow/finish.tcl)
+
+# HAND-OFF VIEWS
+# Each corner's views are written in a session of their own, so that the fast model carries only fast timing.
+VIEWS := build/views
+VIEW_INPUTS = $(BUILD)/9_final.odb $(BUILD)/9_final.gds $(BUILD)/pin_order.txt $(SDC_FUNC) $(SDC_SHIFT) flow/views.tcl
+
+.PHONY: views
+views: finish
+	$(call stage,views_ss,$(VIEW_INPUTS),$(VIEWS)/mfe_ss.lib,VIEWS_DIR=$(VIEWS) VIEW_CORNER=ss $(OPENROAD_RUN) flow/views.tcl)
+	$(call stage,views_ff,$(VIEW_INPUTS),$(VIEWS)/mfe_ff.lib,VIEWS_DIR=$(VIEWS) VIEW_CORNER=ff $(OPENROAD_RUN) flow/views.tcl)
+
+# SCAN SHIFT SIMULATION
+# Every chain of the final netlist is flushed in Icarus. The committed bad case takes one flop out of chain 3, and the
+# simulation must fail on it.
+.PHONY: scan-sim scan-sim-bad
+
+scan-sim: finish
+	tests/scan/run.sh netlist $(BUILD)/9_final.v $(BUILD)/scan_chains.txt
+
+scan-sim-bad: finish
+	tests/scan/run.sh bad $(BUILD)/9_final.v $(BUILD)/scan_chains.txt
 
 # FLOW CHECKS
 # CI runs the flow through global placement and holds the result to the constraints, the macros, the supply and
@@ -181,6 +215,15 @@ check-vt-bad:
 	VT_ODB=build/vt/slvt_heavy.odb $(OPENROAD_RUN) flow/check_vt.tcl > build/vt/heavy.log 2>&1; \
 	status=$$?; cat build/vt/heavy.log; \
 	test $$status -ne 0 && grep -q "^FAIL check_vt: SLVT is" build/vt/heavy.log
+
+# FULL SIGN-OFF
+# Rebuilds every stage to GDS and the views, runs the sign-off command and then our own scripts on the final
+# design. Each failure is the next piece of work.
+.PHONY: signoff
+signoff: views
+	$(SIGNOFF) run signoff/mfe.toml --out build/signoff/mfe -j $(THREADS)
+	$(MAKE) --no-print-directory xcheck xcheck-netlist NETLIST=$(BUILD)/9_final.v latency latency-netlist NETLIST=$(BUILD)/9_final.v \
+		check-vt VT_ODB=$(BUILD)/9_final.odb scan-sim scan-sim-bad check-floorplan PLACED_ODB=$(BUILD)/9_final.odb
 
 # CLEAN
 .PHONY: clean-flow

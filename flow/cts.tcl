@@ -3,6 +3,9 @@ source [file dirname [info script]]/setup.tcl
 # FAST CORNER
 # The slow corner's Liberty is read by the setup, and the fast corner's goes beside it. Both scenes share the macros'
 # typical views.
+# The kit's fast RVT library gives XOR2, XNOR2 and HAxp5 timing groups that the slow one lacks, and OpenSTA warns
+# of each on every read.
+suppress_message STA 1111
 foreach vt $vts {
     read_liberty $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}VT_FF_nldm_211120.lib.gz
     read_liberty $platform/lib/NLDM/asap7sc7p5t_AO_${vt}VT_FF_nldm_211120.lib.gz
@@ -35,13 +38,13 @@ source $platform/setRC.tcl
 set_dont_use $dont_use
 
 # CLOCK WIRES
-# The platform's clock estimate of 51 ohm/um is for M1-M3. The tree runs on M4 to M7, and M5 is its main layer.
+# The platform estimates clock wires at 51 ohm/um, and M5, which carries most of the tree, has 19.
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
 # MACRO CLOCK PINS
 # The tree builder gives macros a tree of their own, which clocks them well ahead of the registers that they talk to.
-# Their clock pins leave the net for the build, and join the nearest leaf of the register tree afterwards.
+# Their clock pins leave the net for the build, and join the register tree afterwards.
 set macro_clocks {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -56,10 +59,11 @@ puts "CTS [llength $macro_clocks] macro clock pins held out of the build"
 
 # CLOCK TREE
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-    -sink_clustering_enable -balance_levels -repair_clock_nets
+    -sink_clustering_enable -repair_clock_nets
 
 # Each macro clock pin joins the leaf net whose buffer stands nearest to it, among the leaves that come from the
-# pin's own net through buffers alone.
+# pin's own net through buffers alone. Joining higher in the tree to clock the macros early cost long wires and up to
+# 370 ps of slew at the index SRAM, and joining beside the clock gates left one branch 190 ps late.
 proc tree_source {net} {
     for {set depth 0} {$depth < 32} {incr depth} {
         set driver ""
@@ -117,9 +121,184 @@ foreach entry $macro_clocks {
         [[$iterm getMTerm] getName] [$best getName] [expr {$best_distance / double($dbu)}]]
 }
 
-set_placement_padding -global -left 0 -right 0
 detailed_placement
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# CLOCK PIN SLEW
+# A few leaves of the tree, and clock gates that drive their registers directly, leave slews near 120 ps at the slow
+# corner. Their drivers are sized up until every clock pin is under 50 ps there, before the branches are balanced.
+set stronger {
+    BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+    BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L
+    ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L
+}
+for {set round 0} {$round < 3} {incr round} {
+    set drivers [dict create]
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![$master isBlock] && ![regexp {^(SDF|DFF|ICG|BUF)} [$master getName]]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || ![$iterm isInputSignal]} continue
+            set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+            if {![sta::is_clock $pin] || [get_property $pin slew_max_rise] <= 50.0} continue
+            foreach other [$net getITerms] {
+                if {[$other isOutputSignal]} {
+                    dict set drivers [[$other getInst] getName] [$other getInst]
+                }
+            }
+        }
+    }
+    set resized 0
+    dict for {name driver} $drivers {
+        set master [[$driver getMaster] getName]
+        if {[dict exists $stronger $master]} {
+            $driver swapMaster [[ord::get_db] findMaster [dict get $stronger $master]]
+            incr resized
+        }
+    }
+    puts "CTS slew round $round: [dict size $drivers] drivers of slow clock pins, $resized sized up"
+    if {!$resized} break
+    detailed_placement
+    estimate_parasitics -placement
+}
+
+# BALANCE OF GATED BRANCHES
+# The tree builder leaves each clock gate's registers within a few picoseconds of one another, but the branches
+# themselves spread over about 100 ps at the slow corner, and the ungated registers sit among them. Each branch that
+# arrives early gets buffers ahead of its gate, or ahead of the ungated part of the tree, toward the latest branch's
+# mean arrival at the slow corner. A round adds no more buffers than the gap holds, and four rounds brought the
+# spread of the branch means from 109 to 30 ps.
+set delay_cell BUFx4_ASAP7_75t_L
+set buffer_delay 30.0
+
+proc branch_of {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        if {[llength [$net getBTerms]]} {
+            return [list root [$net getName]]
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return [list none ""]
+        }
+        set master [[$driver getMaster] getName]
+        if {[string match ICG* $master]} {
+            return [list gate [$driver getName]]
+        }
+        if {![string match BUF* $master]} {
+            return [list none $master]
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return [list none ""]
+}
+
+# The nets nearest the root whose subtree holds ungated registers and no gate.
+proc ungated_tops {net} {
+    set has_gate 0
+    set has_register 0
+    set tops {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] || [$iterm isInputSignal] == 0} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+            set has_gate 1
+        } elseif {[string match BUF* $master]} {
+            set output [[$inst findITerm Y] getNet]
+            if {$output eq "NULL"} continue
+            lassign [ungated_tops $output] gate register below
+            set has_gate [expr {$has_gate || $gate}]
+            set has_register [expr {$has_register || $register}]
+            lappend tops {*}$below
+        } else {
+            set has_register 1
+        }
+    }
+    if {!$has_gate && $has_register} {
+        return [list 0 1 [list $net]]
+    }
+    return [list $has_gate $has_register $tops]
+}
+
+# A delay buffer goes ahead of one gate's clock pin, or ahead of every load of a net.
+proc add_delay {block cell target name} {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    if {[string match *dbITerm* $target]} {
+        set source [$target getNet]
+        set loads [list $target]
+        lassign [[$target getInst] getLocation] x y
+    } else {
+        set source $target
+        set loads {}
+        foreach iterm [$target getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads $iterm
+            }
+        }
+        lassign [[[lindex $loads 0] getInst] getLocation] x y
+    }
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+}
+
+set clock_net [[$block findBTerm clk] getNet]
+lassign [ungated_tops $clock_net] -> -> ungated_nets
+if {![llength $ungated_nets]} {
+    error "no part of the clk tree holds ungated registers alone"
+}
+puts "CTS ungated registers below [join [lmap net $ungated_nets {$net getName}] {, }]"
+set inserted 0
+for {set round 0} {$round < 4} {incr round} {
+    set arrivals [dict create]
+    foreach inst [$block getInsts] {
+        if {![string match SDF* [[$inst getMaster] getName]]} continue
+        lassign [branch_of [[$inst findITerm CLK] getNet]] kind name
+        if {$kind eq "root" && $name ne [$clock_net getName]} continue
+        if {$kind eq "none"} {
+            error "the clock of [$inst getName] comes through $name, neither a buffer nor a clock gate"
+        }
+        dict lappend arrivals [list $kind $name] [get_property [sta::find_pin "[$inst getName]/CLK"] arrival_max_rise]
+    }
+    set means [dict map {branch times} $arrivals {expr {[tcl::mathop::+ {*}$times] / [llength $times]}}]
+    set latest [tcl::mathfunc::max {*}[dict values $means]]
+    set earliest [tcl::mathfunc::min {*}[dict values $means]]
+    puts [format "CTS balance round %d: branch means %.1f to %.1f ps" $round $earliest $latest]
+    if {$latest - $earliest < 8.0} break
+    dict for {branch mean} $means {
+        set count [expr {int(floor(($latest - $mean) / $buffer_delay))}]
+        if {$count < 1} continue
+        lassign $branch kind name
+        if {$kind eq "gate"} {
+            set targets [list [[$block findInst $name] findITerm CLK]]
+        } else {
+            set targets $ungated_nets
+        }
+        foreach target $targets {
+            for {set k 0} {$k < $count} {incr k} {
+                add_delay $block $delay_cell $target clock_delay_$inserted
+                incr inserted
+            }
+        }
+    }
+    detailed_placement
+    estimate_parasitics -placement
+}
+puts "CTS balance inserted $inserted delay buffers"
 
 # PORT BUDGETS ON THE TREE
 # The SDC read again measures the mean clock arrival of the built tree, and the port budgets take it as reference.
@@ -129,9 +308,9 @@ unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-report_clock_skew -setup > $reports/cts_skew.txt
-report_clock_skew -hold >> $reports/cts_skew.txt
-report_clock_latency > $reports/cts_latency.txt
+report_clock_skew -setup -scenes slow > $reports/cts_skew_before_repair.txt
+report_clock_skew -hold -scenes fast >> $reports/cts_skew_before_repair.txt
+file delete $reports/cts_skew.txt $reports/cts_latency.txt
 report_worst_slack -max
 report_worst_slack -min
 report_tns -max
@@ -163,7 +342,102 @@ foreach scene {slow fast} {
 }
 report_checks -path_delay max -scenes slow -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $reports/cts_setup.txt
 report_checks -path_delay min -scenes fast -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $reports/cts_hold.txt
-report_clock_skew -setup > $reports/cts_skew.txt
-report_clock_skew -hold >> $reports/cts_skew.txt
+foreach scene {slow fast} {
+    report_clock_skew -setup -scenes $scene >> $reports/cts_skew.txt
+    report_clock_skew -hold -scenes $scene >> $reports/cts_skew.txt
+    report_clock_latency -scenes $scene >> $reports/cts_latency.txt
+}
 
 write_db $results/7_cts.odb
+
+# CLOCK PINS AND PORT REGISTERS
+# The specification's clock-pin slew is 60 ps at the typical corner, and the slow corner's slew bounds it. Port
+# registers must lie within 30 ps of the mean register arrival. Both are read here at the slow corner.
+set slews {}
+set register_arrivals {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    foreach iterm [$inst getITerms] {
+        set pin_name [[$iterm getMTerm] getName]
+        if {$pin_name ni {CLK clk rclk wclk} || [$iterm getNet] eq "NULL"} continue
+        if {![$master isBlock] && ![regexp {^(SDF|DFF|ICG)} [$master getName]]} continue
+        set pin [sta::find_pin "[$inst getName]/$pin_name"]
+        lappend slews [list [get_property $pin slew_max_rise] "[$inst getName]/$pin_name"]
+        if {[string match SDF* [$master getName]]} {
+            lassign [branch_of [$iterm getNet]] kind root
+            set clock [expr {$kind eq "root" && $root eq "pclk" ? "pclk" : "clk"}]
+            dict set register_arrivals [$inst getName] [list $clock [get_property $pin arrival_max_rise]]
+        }
+    }
+}
+set slews [lsort -real -index 0 $slews]
+set over 0
+foreach entry $slews {
+    if {[lindex $entry 0] > 60.0} {
+        incr over
+    }
+}
+puts [format "CTS clock pins %d, slew at the slow corner up to %.1f ps (%s), %d over 60 ps" [llength $slews] \
+    [lindex $slews end 0] [string map {\\ {}} [lindex $slews end 1]] $over]
+
+# Registers that a port reaches, or that reach a port, through logic alone. scan_en reaches every flop but is held
+# in both modes.
+proc port_registers {block} {
+    set found [dict create]
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getName] in {clk pclk scan_en} || [$bterm getSigType] in {POWER GROUND}} continue
+        set net [$bterm getNet]
+        if {$net eq "NULL"} continue
+        set pending [list $net]
+        set seen [dict create]
+        set forward [expr {[$bterm getIoType] eq "INPUT"}]
+        while {[llength $pending]} {
+            set net [lindex $pending end]
+            set pending [lrange $pending 0 end-1]
+            if {[dict exists $seen [$net getId]]} continue
+            dict set seen [$net getId] 1
+            foreach iterm [$net getITerms] {
+                if {$forward != [$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                if {[string match SDF* $master]} {
+                    if {[[$iterm getMTerm] getName] ne "SE"} {
+                        dict set found [$inst getName] 1
+                    }
+                    continue
+                }
+                if {[[$inst getMaster] isBlock] || [regexp {^(DFF|ICG|TIE)} $master]} continue
+                foreach other [$inst getITerms] {
+                    if {[$other getNet] ne "NULL" && ($forward ? [$other isOutputSignal] : [$other isInputSignal])} {
+                        lappend pending [$other getNet]
+                    }
+                }
+            }
+        }
+    }
+    return [dict keys $found]
+}
+
+set sums [dict create clk 0.0 pclk 0.0]
+set counts [dict create clk 0 pclk 0]
+dict for {name entry} $register_arrivals {
+    lassign $entry clock arrival
+    dict set sums $clock [expr {[dict get $sums $clock] + $arrival}]
+    dict incr counts $clock
+}
+set farthest 0.0
+set farthest_name ""
+set port_flops 0
+foreach name [port_registers $block] {
+    if {![dict exists $register_arrivals $name]} continue
+    lassign [dict get $register_arrivals $name] clock arrival
+    incr port_flops
+    set offset [expr {abs($arrival - [dict get $sums $clock] / [dict get $counts $clock])}]
+    if {$offset > $farthest} {
+        set farthest $offset
+        set farthest_name $name
+    }
+}
+puts [format "CTS register arrival means %.1f ps on clk and %.1f ps on pclk at the slow corner; %d port registers, the farthest %.1f ps off its mean (%s)" \
+    [expr {[dict get $sums clk] / [dict get $counts clk]}] [expr {[dict get $sums pclk] / [dict get $counts pclk]}] \
+    $port_flops $farthest [string map {\\ {}} $farthest_name]]

@@ -6,7 +6,7 @@ set block [ord::get_db_block]
 # FILL
 # Decap and fill went in ahead of the router. Any gap that is still open takes plain fillers, which carry no metal
 # beyond the rails.
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+filler_placement {FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL}
 global_connect
 
 # FINAL CHECKS

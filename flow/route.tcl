@@ -1,6 +1,9 @@
 source [file dirname [info script]]/setup.tcl
 
 # FAST CORNER
+# The kit's fast RVT library gives XOR2, XNOR2 and HAxp5 timing groups that the slow one lacks, and OpenSTA warns
+# of each on every read.
+suppress_message STA 1111
 foreach vt $vts {
     read_liberty $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}VT_FF_nldm_211120.lib.gz
     read_liberty $platform/lib/NLDM/asap7sc7p5t_AO_${vt}VT_FF_nldm_211120.lib.gz
@@ -33,6 +36,34 @@ source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set_dont_use $dont_use
 
+# NORTH PINS
+# The floorplan stands each north pin on the top track of its layer, flush with the die edge on M4 and 8 nm short of
+# it on M6. The router found no path to a dozen M6 pins and to a few M4 pins there (DRT-0255), since no via can land
+# that close to the edge. Each north pin moves down by one pitch of its layer, with its shape and its place along the
+# edge unchanged.
+set dbu [$block getDbUnitsPerMicron]
+set die_top [[$block getDieArea] yMax]
+set pitches {M4 0.048 M6 0.064}
+set moved {}
+foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            set layer [[$box getTechLayer] getName]
+            if {![dict exists $pitches $layer]} continue
+            set pitch [dict get $pitches $layer]
+            if {$die_top - [$box yMax] > $pitch * $dbu} continue
+            lappend moved [list [$bterm getName] $layer [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+                [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu - $pitch}] \
+                [expr {([$box xMax] - [$box xMin]) / double($dbu)}] [expr {([$box yMax] - [$box yMin]) / double($dbu)}]]
+        }
+    }
+}
+foreach pin $moved {
+    lassign $pin name layer x y width height
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+}
+puts "ROUTE [llength $moved] north pins moved down one track"
+
 # GLOBAL ROUTE
 # Signals use M2 to M7 and clocks M4 to M7. M1 carries only the cell pins and rails, and M8 and M9 the power.
 # Reserving 30% of M2 and M3, where the pin access and the rails crowd, and 20% above, left the global route
@@ -46,18 +77,9 @@ puts "ROUTE global route took [expr {[clock seconds] - $start}] s"
 write_db $results/8_1_groute.odb
 
 # TIMING AFTER GLOBAL ROUTE
-# Repair works incrementally on the global route, and legalisation moves only the cells that it adds or resizes.
-estimate_parasitics -global_routing
-report_worst_slack -max
-report_worst_slack -min
-report_tns -max
-global_route -start_incremental
-repair_design
-repair_timing -setup -skip_pin_swap
-repair_timing -hold -hold_margin 10
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/route_congestion_incremental.rpt
-
+# Timing is read on the global route and left to the repair after the tree. Repair inside global_route
+# -start_incremental stopped with GRT-0229 (an edge usage of 65535) on this design, and repair on the global route's
+# parasitics had not finished its first pass over 685 endpoints after five minutes.
 estimate_parasitics -global_routing
 foreach scene {slow fast} {
     set found [sta::find_scene $scene]
@@ -65,18 +87,19 @@ foreach scene {slow fast} {
         [sta::time_sta_ui [sta::worst_slack_scene $found max]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $found max]] \
         [sta::time_sta_ui [sta::worst_slack_scene $found min]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $found min]]]
 }
+report_checks -path_delay max -scenes slow -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $reports/route_groute_setup.txt
 
 # DECAP AND FILL
 # Decap cells carry M1 shapes, so they are placed before the router, which then sees them. Plain fillers close every
-# remaining gap in the rows.
-filler_placement {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R
-    FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# remaining gap in the rows, each in the threshold flavour of its neighbours.
+filler_placement {DECAP*_ASAP7_75t_R DECAP*_ASAP7_75t_L DECAP*_ASAP7_75t_SL FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_L
+    FILLER*_ASAP7_75t_SL}
 global_connect
 check_placement -verbose
 
 # DETAILED ROUTE
 set start [clock seconds]
-detailed_route -bottom_routing_layer M1 -top_routing_layer M7 -output_drc $reports/route_drc.rpt -verbose 1
+detailed_route -output_drc $reports/route_drc.rpt -verbose 1
 puts "ROUTE detailed route took [expr {[clock seconds] - $start}] s on [thread_count] threads"
 
 # CHECKS

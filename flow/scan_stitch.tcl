@@ -64,12 +64,12 @@ if {[llength $other]} {
 puts "SCAN [llength [dict get $flops clk]] flops on clk, [llength [dict get $flops pclk]] on pclk"
 
 # CHAIN ORDER
-# A chain snakes through bands of four rows. The clk flops are cut into seven columns of equal count, and each chain
-# runs down the west half of its column and back up the east half, so that both of its ends lie near the scan pins
-# on the north edge.
+# A chain takes its flops band by band, four rows to a band, eastward and westward in turn. The clk flops are cut
+# into seven columns of equal count, and each chain runs down the west half of its column and back up the east half,
+# so that both of its ends lie near the scan pins on the north edge.
 set band 1.08
 
-proc snake {flops band downward} {
+proc by_bands {flops band downward} {
     set bands [dict create]
     foreach flop $flops {
         set row [expr {int(floor([lindex $flop 2] / $band))}]
@@ -103,9 +103,9 @@ for {set chain 0} {$chain < $clk_chains} {incr chain} {
     set middle [expr {[llength $column] / 2}]
     set west [lrange $column 0 [expr {$middle - 1}]]
     set east [lrange $column $middle end]
-    lappend chains [concat [snake $west $band 1] [snake $east $band 0]]
+    lappend chains [concat [by_bands $west $band 1] [by_bands $east $band 0]]
 }
-lappend chains [snake [lsort -real -index 1 [dict get $flops pclk]] $band 1]
+lappend chains [by_bands [lsort -real -index 1 [dict get $flops pclk]] $band 1]
 
 # STITCHING
 # SI of each flop leaves the flop's own D and takes the QN of the flop before it, so every stage inverts. The last

@@ -52,7 +52,11 @@ set_propagated_clock [all_clocks]
 # ASAP7 has one set of extraction rules, so both corners take the same SPEF.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+file delete $views/mfe_$corner.spef
 write_spef $views/mfe_$corner.spef
+if {![file exists $views/mfe_$corner.spef]} {
+    error "no parasitics were extracted"
+}
 
 # TIMING MODEL
 write_timing_model -library_name mfe_$corner -cell_name mfe $views/mfe_$corner.lib
@@ -66,7 +70,24 @@ if {$corner eq "ss"} {
     write_verilog -remove_cells {TAPCELL* DECAP* FILLER*} $views/mfe.v
     file copy -force $::env(SDC_FUNC) $views/mfe.func.sdc
     file copy -force $::env(SDC_SHIFT) $views/mfe.shift.sdc
-    file copy -force $results/pin_order.txt $views/mfe.pins
+
+    # The pin order is the floorplan's, and each position is read back from the final layout, where routing moved
+    # the north pins down by one track.
+    set order [open $results/pin_order.txt]
+    set pins [open $views/mfe.pins w]
+    set dbu [$block getDbUnitsPerMicron]
+    foreach line [split [string trim [read $order]] \n] {
+        if {[string match #* $line]} {
+            puts $pins $line
+            continue
+        }
+        lassign $line edge layer x y name
+        set box [lindex [[lindex [[$block findBTerm $name] getBPins] 0] getBoxes] 0]
+        puts $pins [format "%s %s %.3f %.3f %s" $edge [[$box getTechLayer] getName] \
+            [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] $name]
+    }
+    close $order
+    close $pins
     file copy -force $results/9_final.gds $views/mfe.gds
 }
 puts "VIEWS $corner written to $views"

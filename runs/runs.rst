@@ -42,3 +42,14 @@ without the macros (4,984.8 um2).
      - not run
      - not run
      - ``first_placement.rst``
+   * - 3
+     - this commit
+     - detailed route, stopped
+     - about 100,000 with the tree and hold buffers
+     - 12,313.5
+     - -61.8 (global route)
+     - -10,992.5 (global route)
+     - -125.7 at FF, -72.7 at SS
+     - 0
+     - 30,435 (second pass, 30%)
+     - ``first_route.rst``

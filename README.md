@@ -8,8 +8,8 @@ The block is **not signed off**. The table gives each target of the requirements
 
 | Target | Requirement | Measured | Commit | State |
 |---|---|---|---|---|
-| Main clock, setup at SS, 5% OCV, 30 ps uncertainty | 941 ps | WNS +3.3 ps, TNS 0 at placement (ideal clocks) | fe601e7 | met at placement; routed timing not yet run |
-| Hold at SS and FF, 8 ps uncertainty | no violation | -8.3 ps at placement, before the clock tree | fe601e7 | open |
+| Main clock, setup at SS, 5% OCV, 30 ps uncertainty | 941 ps | WNS +3.3 ps, TNS 0 at placement (ideal clocks); -61.8 ps after global route (run 3) | fe601e7 | met at placement; open after routing |
+| Hold at SS and FF, 8 ps uncertainty | no violation | -72.7 ps at SS and -71.0 ps at FF after the clock tree (run 3) | this landing | open |
 | Sustained workload (40% culled) | at least 1.5 triangles a cycle | 1.616 | c308632 | met |
 | Sequencer model on the workload | at least 1.6 | 1.855 (window of 3) | 46613b1 | met |
 | Fill latency, beat to bank | at most 4 cycles | 3 (RTL and synthesised netlist) | 791e61d | met |
@@ -18,11 +18,15 @@ The block is **not signed off**. The table gives each target of the requirements
 | SLVT share | at most 25% of cells | 0.1% at placement | fe601e7 | met |
 | Planned size | about 48,000 placed cells | 84,549 | fe601e7 | open (see runs/trial_synthesis.rst) |
 | Static IR drop | at most 3% per rail | not run | | open |
-| DRC, LVS, routing | clean | not run | | open |
+| Routing | no violations | first detailed route stopped at 30,435 violations (run 3) | this landing | open |
+| DRC, LVS | clean | not run, no GDS yet | | open |
+| Scan shift through every chain | every chain flushes | 8 chains, expected length and polarity (run 3) | this landing | met on the stitched netlist |
 
 ## RTL freeze
 
 The RTL is frozen at commit 791e61d. At 46% starting utilisation and 4:3, taller than wide, it gives a core of 167.940 x 224.100 um (width x height) inside a die of 170.100 x 227.352 um, which is the outline from now on. The flat block's sign-off timing is its flat timing: there is no hierarchy of hardened partitions.
+
+Every sign-off item that cannot pass yet stands in `signoff/pending` with its reason.
 
 Runs and their records are in [runs/](runs/runs.rst). The design is specified in [doc/spec.rst](doc/spec.rst), its ports and registers in [doc/interface.rst](doc/interface.rst), the review of the plan in [doc/design_review.rst](doc/design_review.rst), and the notes for the top-level owner in [doc/integration.rst](doc/integration.rst).
 
