@@ -46,7 +46,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan pdn scan global_place place stitch cts route finish views
+.PHONY: synth floorplan pdn scan global_place place stitch cts groute route eco finish views
 
 synth:
 	$(call stage,synth,$(RTL_FILES) flow/synth.tcl,$(BUILD)/1_synth.v,$(YOSYS) -c flow/synth.tcl)
@@ -74,11 +74,19 @@ stitch: place
 cts: stitch
 	$(call stage,cts,$(BUILD)/6_stitch.odb $(SDC_FUNC) flow/setup.tcl flow/cts.tcl,$(BUILD)/7_cts.odb,$(OPENROAD_RUN) flow/cts.tcl)
 
-route: cts
-	$(call stage,route,$(BUILD)/7_cts.odb $(SDC_FUNC) flow/setup.tcl flow/route.tcl,$(BUILD)/8_route.odb,$(OPENROAD_RUN) flow/route.tcl)
+# Global and detailed routing are stages of their own, so that a detailed route starts again from the guides.
+groute: cts
+	$(call stage,groute,$(BUILD)/7_cts.odb $(SDC_FUNC) flow/setup.tcl flow/groute.tcl,$(BUILD)/8_1_groute.odb,$(OPENROAD_RUN) flow/groute.tcl)
 
-finish: route
-	$(call stage,finish,$(BUILD)/8_route.odb flow/setup.tcl flow/finish.tcl,$(BUILD)/9_final.gds,$(OPENROAD_RUN) flow/finish.tcl)
+route: groute
+	$(call stage,route,$(BUILD)/8_1_groute.odb flow/setup.tcl flow/droute.tcl,$(BUILD)/8_route.odb,$(OPENROAD_RUN) flow/droute.tcl)
+
+# The last timing misses are repaired on the routed database, with extracted parasitics.
+eco: route
+	$(call stage,eco,$(BUILD)/8_route.odb $(SDC_FUNC) flow/setup.tcl flow/eco.tcl,$(BUILD)/8_2_eco.odb,$(OPENROAD_RUN) flow/eco.tcl)
+
+finish: eco
+	$(call stage,finish,$(BUILD)/8_2_eco.odb flow/setup.tcl flow/finish.tcl,$(BUILD)/9_final.gds,$(OPENROAD_RUN) flow/finish.tcl)
 
 # HAND-OFF VIEWS
 # Each corner's views are written in a session of their own, so that the fast model carries only fast timing.
@@ -96,10 +104,10 @@ views: finish
 .PHONY: scan-sim scan-sim-bad
 
 scan-sim: finish
-	tests/scan/run.sh netlist $(BUILD)/9_final.v $(BUILD)/scan_chains.txt
+	tests/scan/run.sh netlist $(BUILD)/9_final.v $(BUILD)/7_scan_chains.txt
 
 scan-sim-bad: finish
-	tests/scan/run.sh bad $(BUILD)/9_final.v $(BUILD)/scan_chains.txt
+	tests/scan/run.sh bad $(BUILD)/9_final.v $(BUILD)/7_scan_chains.txt
 
 # FLOW CHECKS
 # CI runs the flow through global placement and holds the result to the constraints, the macros, the supply and

@@ -61,66 +61,6 @@ puts "CTS [llength $macro_clocks] macro clock pins held out of the build"
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
     -sink_clustering_enable -repair_clock_nets
 
-# Each macro clock pin joins the leaf net whose buffer stands nearest to it, among the leaves that come from the
-# pin's own net through buffers alone. Joining higher in the tree to clock the macros early cost long wires and up to
-# 370 ps of slew at the index SRAM, and joining beside the clock gates left one branch 190 ps late.
-proc tree_source {net} {
-    for {set depth 0} {$depth < 32} {incr depth} {
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
-            }
-        }
-        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
-            return $net
-        }
-        set net [[$driver findITerm A] getNet]
-    }
-    return $net
-}
-
-set leaves {}
-foreach inst [$block getInsts] {
-    if {![string match BUF* [[$inst getMaster] getName]]} continue
-    set output [[$inst findITerm Y] getNet]
-    if {$output eq "NULL"} continue
-    set drives_register 0
-    foreach iterm [$output getITerms] {
-        if {[[$iterm getMTerm] getName] eq "CLK" && [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
-            set drives_register 1
-            break
-        }
-    }
-    if {$drives_register} {
-        lassign [$inst getLocation] x y
-        lappend leaves [list $output [tree_source $output] $x $y]
-    }
-}
-foreach entry $macro_clocks {
-    lassign $entry iterm source
-    set pin_box [$iterm getBBox]
-    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-    set best ""
-    set best_distance 0
-    foreach leaf $leaves {
-        lassign $leaf net root x y
-        if {$root ne $source} continue
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$best eq "" || $distance < $best_distance} {
-            set best $net
-            set best_distance $distance
-        }
-    }
-    if {$best eq ""} {
-        error "no leaf of [$source getName] for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    }
-    $iterm connect $best
-    puts [format "CTS %s/%s on %s, %.1f um away" [string map {\\ {}} [[$iterm getInst] getName]] \
-        [[$iterm getMTerm] getName] [$best getName] [expr {$best_distance / double($dbu)}]]
-}
-
 detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -160,6 +100,50 @@ for {set round 0} {$round < 3} {incr round} {
     }
     puts "CTS slew round $round: [dict size $drivers] drivers of slow clock pins, $resized sized up"
     if {!$resized} break
+    detailed_placement
+    estimate_parasitics -placement
+}
+
+# FAR SINKS
+# Where placement left a few registers of a branch far from the rest, as the gather unit's read identifiers lie
+# 130 um from the other registers of their gate, the leaf's long wire leaves them over 100 ps of slew whatever its
+# driver. The registers over 50 ps on one net move to a buffer of their own at their centre.
+set far_buffer BUFx8_ASAP7_75t_L
+set slow_sinks [dict create]
+foreach inst [$block getInsts] {
+    if {![regexp {^(SDF|DFF|ICG)} [[$inst getMaster] getName]]} continue
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    if {[get_property [sta::find_pin "[$inst getName]/CLK"] slew_max_rise] <= 50.0} continue
+    dict lappend slow_sinks [[$iterm getNet] getName] $iterm
+}
+set far_count 0
+dict for {net_name iterms} $slow_sinks {
+    set net [$block findNet $net_name]
+    if {[llength $iterms] == [llength [$net getITerms]] - 1} continue
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $iterms {
+        lassign [[$iterm getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set name far_clock_buffer_$far_count
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $far_buffer] $name]
+    set output [odb::dbNet_create $block far_clock_$far_count]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $output
+    }
+    $buffer setLocation [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]
+    $buffer setPlacementStatus PLACED
+    puts "CTS [llength $iterms] far registers of $net_name on a buffer of their own"
+    incr far_count
+}
+if {$far_count} {
     detailed_placement
     estimate_parasitics -placement
 }
@@ -300,6 +284,238 @@ for {set round 0} {$round < 4} {incr round} {
 }
 puts "CTS balance inserted $inserted delay buffers"
 
+# MACRO CLOCKS
+# Each macro clock pin gets a buffer of its own beside the pin, since the pin carries 25 fF and a leaf of the tree
+# 30 um away gave it 370 ps of slew. The buffer takes its input from the register tree at the net whose arrival puts
+# the macro's clock a little ahead of the registers' mean at the slow corner. The macros need 50 ps of hold on every
+# input and give their read data 218 ps after the clock, so an early clock serves both their hold and their read
+# paths; their write inputs come straight from registers and have most of the cycle.
+set macro_lead 40.0
+set macro_buffer BUFx12_ASAP7_75t_L
+set macro_buffer_delay 25.0
+
+proc tree_source {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+            return $net
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return $net
+}
+
+proc register_mean {block clock_net} {
+    set sum 0.0
+    set count 0
+    foreach inst [$block getInsts] {
+        if {![string match SDF* [[$inst getMaster] getName]]} continue
+        set clock [[$inst findITerm CLK] getNet]
+        lassign [branch_of $clock] kind name
+        if {$kind eq "root" && $name ne [$clock_net getName]} continue
+        set sum [expr {$sum + [get_property [sta::find_pin "[$inst getName]/CLK"] arrival_max_rise]}]
+        incr count
+    }
+    return [expr {$sum / $count}]
+}
+
+set mean [register_mean $block $clock_net]
+set target [expr {$mean - $macro_lead - $macro_buffer_delay}]
+# Buffers of the ungated register tree, by the arrival at their outputs.
+set taps {}
+foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL"} continue
+    lassign [branch_of $output] kind name
+    if {$kind ne "root" || $name ne [$clock_net getName]} continue
+    lassign [$inst getLocation] x y
+    lappend taps [list $output [get_property [sta::find_pin "[$inst getName]/Y"] arrival_max_rise] $x $y]
+}
+set index 0
+foreach entry $macro_clocks {
+    lassign $entry iterm source
+    lassign [branch_of $source] kind name
+    if {$kind ne "root" || $name ne [$clock_net getName]} {
+        error "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] was not on clk"
+    }
+    set macro [$iterm getInst]
+    set macro_box [$macro getBBox]
+    set pin_box [$iterm getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    # Within 15 ps of the target, the nearest tap; else the one nearest the target in time.
+    set best ""
+    set best_cost 0
+    foreach tap $taps {
+        lassign $tap net arrival x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        set miss [expr {abs($arrival - $target)}]
+        set cost [expr {$miss <= 15.0 ? $distance : 1e12 + $miss}]
+        if {$best eq "" || $cost < $best_cost} {
+            set best $tap
+            set best_cost $cost
+        }
+    }
+    lassign $best net arrival
+    set name macro_clock_buffer_$index
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_buffer] $name]
+    set buffered [odb::dbNet_create $block macro_clock_$index]
+    $buffered setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $buffered
+    $iterm connect $buffered
+    set width [[$buffer getMaster] getWidth]
+    if {$pin_x - [$macro_box xMin] < [$macro_box xMax] - $pin_x} {
+        set x [expr {[$macro_box xMin] - $width - $dbu}]
+    } else {
+        set x [expr {[$macro_box xMax] + $dbu}]
+    }
+    $buffer setLocation $x $pin_y
+    $buffer setPlacementStatus PLACED
+    puts [format "CTS %s/%s: own buffer from %s (%.1f ps at its output, target %.1f ps)" \
+        [string map {\\ {}} [$macro getName]] [[$iterm getMTerm] getName] [$net getName] $arrival $target]
+    incr index
+}
+detailed_placement
+estimate_parasitics -placement
+foreach entry $macro_clocks {
+    lassign $entry iterm
+    set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    puts [format "CTS %s/%s arrives at %.1f ps, slew %.1f ps, registers' mean %.1f ps (slow corner)" \
+        [string map {\\ {}} [[$iterm getInst] getName]] [[$iterm getMTerm] getName] \
+        [get_property $pin arrival_max_rise] [get_property $pin slew_max_rise] $mean]
+}
+
+
+# CHAIN ORDER BY LEAF
+# Stitched by location alone, neighbouring flops on a chain often hang on different leaves and branches of the
+# tree, and every such step from QN to SI needs hold buffers: in the first run 10,488 of 14,282. Each chain keeps
+# its flops and its ends, and takes them again leaf by leaf: the leaves in the order of their flops' mean place on
+# the old chain, and the flops of one leaf in their old order.
+proc chain_next {net} {
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "SI" && [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+            return [$iterm getInst]
+        }
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[string match BUF* [[$inst getMaster] getName]] || [string match INV* [[$inst getMaster] getName]]} {
+            set found [chain_next [[$inst findITerm Y] getNet]]
+            if {$found ne ""} {
+                return $found
+            }
+        }
+    }
+    return ""
+}
+
+set chain_count [llength [lsearch -all [lmap bterm [$block getBTerms] {$bterm getName}] {scan_in*}]]
+set chain_file [open $results/7_scan_chains.txt w]
+puts $chain_file "# chain clock length, then one flop a line from scan_in to scan_out, ordered by clock leaf"
+set steps_before 0
+set steps_after 0
+set total 0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set head [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set first [chain_next $head]
+    if {$first eq ""} {
+        error "scan_in\[$chain\] reaches no scan flop"
+    }
+    set head [[$first findITerm SI] getNet]
+    set members {}
+    set seen [dict create]
+    set inst $first
+    while {$inst ne ""} {
+        if {[dict exists $seen [$inst getName]]} {
+            error "chain $chain loops at [$inst getName]"
+        }
+        dict set seen [$inst getName] 1
+        lappend members $inst
+        set inst [chain_next [[$inst findITerm QN] getNet]]
+    }
+    # The port buffer of scan_out, whose input the last QN drives.
+    set port_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+    set port_buffer ""
+    foreach iterm [$port_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set port_buffer [$iterm getInst]
+        }
+    }
+    if {$port_buffer eq ""} {
+        error "scan_out\[$chain\] has no port buffer"
+    }
+    set leaves [dict create]
+    set position 0
+    set previous_leaf ""
+    foreach inst $members {
+        set leaf [[$inst findITerm CLK] getNet]
+        if {$leaf ne $previous_leaf} {
+            incr steps_before
+        }
+        set previous_leaf $leaf
+        dict lappend leaves [$leaf getName] [list $position $inst]
+        incr position
+    }
+    set groups {}
+    dict for {leaf flops} $leaves {
+        set sum 0.0
+        foreach flop $flops {
+            set sum [expr {$sum + [lindex $flop 0]}]
+        }
+        lappend groups [list [expr {$sum / [llength $flops]}] [lmap flop $flops {lindex $flop 1}]]
+    }
+    set order {}
+    foreach group [lsort -real -index 0 $groups] {
+        lappend order {*}[lindex $group 1]
+    }
+    set steps_after [expr {$steps_after + [dict size $leaves]}]
+    set clock [lindex [branch_of [[[lindex $order 0] findITerm CLK] getNet]] 1]
+    puts $chain_file "chain $chain $clock [llength $order]"
+    set previous $head
+    foreach inst $order {
+        set scan_input [$inst findITerm SI]
+        $scan_input disconnect
+        $scan_input connect $previous
+        set previous [[$inst findITerm QN] getNet]
+        puts $chain_file [string map {\\ {}} [$inst getName]]
+    }
+    set buffer_input [$port_buffer findITerm A]
+    $buffer_input disconnect
+    $buffer_input connect $previous
+    incr total [llength $order]
+}
+close $chain_file
+# Buffers that carried only the old chain's steps are left without loads.
+set removed 0
+set again 1
+while {$again} {
+    set again 0
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![string match BUF* $master] && ![string match INV* $master]} continue
+        set output [$inst findITerm Y]
+        if {$output eq "NULL"} continue
+        set net [$output getNet]
+        if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} continue
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} continue
+        odb::dbInst_destroy $inst
+        if {$net ne "NULL"} {
+            odb::dbNet_destroy $net
+        }
+        incr removed
+        set again 1
+    }
+}
+puts "CTS chains reordered by leaf: $total flops, changes of leaf along the chains $steps_before before and $steps_after after; $removed unloaded buffers removed"
+
 # PORT BUDGETS ON THE TREE
 # The SDC read again measures the mean clock arrival of the built tree, and the port budgets take it as reference.
 set ::clock_tree_built 1
@@ -316,11 +532,13 @@ report_worst_slack -min
 report_tns -max
 
 # TIMING REPAIR
-# Setup and hold are repaired at both corners. The hold margin covers the difference between estimated and extracted
-# wires and the few picoseconds that flat timing at the top loses.
+# Setup and hold are repaired at both corners. In the first run, setup lost 60 ps from these estimates to the global
+# route's wires, so setup is repaired with a margin of 30 ps here. The hold margin of 5 ps covers the difference
+# between estimated and extracted wires; a step from QN to SI on one leaf has about 28 ps of clock to output at the
+# fast corner against at most 12 ps of hold and 8 ps of uncertainty, and a margin of 10 ps put buffers on most of them.
 set buffers_before [llength [$block getInsts]]
-repair_timing -setup -skip_pin_swap
-repair_timing -hold -hold_margin 10
+repair_timing -setup -skip_pin_swap -setup_margin 30
+repair_timing -hold -hold_margin 5
 detailed_placement
 set buffers_after [llength [$block getInsts]]
 puts "CTS repair added [expr {$buffers_after - $buffers_before}] cells"

@@ -1,11 +1,12 @@
 source [file dirname [info script]]/setup.tcl
 
-read_db $results/8_route.odb
+read_db $results/8_2_eco.odb
 set block [ord::get_db_block]
 
 # FILL
-# Decap and fill went in ahead of the router. Any gap that is still open takes plain fillers, which carry no metal
-# beyond the rails.
+# Every gap in the rows takes plain fillers, which carry no metal beyond the rails, so they can go in after routing.
+# No decap cells are placed: their M1 shapes could meet the router's wires, and nothing in the specification asks
+# for them.
 filler_placement {FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL}
 global_connect
 

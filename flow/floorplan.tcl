@@ -166,7 +166,8 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_
 # Work items and AXI are on the west, triangles on the east, and APB, clocks, resets and scan on the north. Each bus
 # is contiguous, and pins alternate between M4 and M6 along an edge. West and east pins are stubs on the horizontal
 # layers. OpenROAD's place_pins takes only vertical layers for the north edge, so each north pin is placed with
-# place_pin as a short M4 or M6 stub on the layer's top track, under an M5 or M7 track for access from above.
+# place_pin as a short M4 or M6 stub on the track below the layer's top one, under an M5 or M7 track for access
+# from above.
 proc bus {name high {low 0}} {
     set pins {}
     for {set bit $high} {$bit >= $low} {incr bit -1} {
@@ -237,10 +238,13 @@ proc place_edge {edge names} {
             north {
                 set above [expr {$layer eq "M4" ? "M5" : "M7"}]
                 set x [snap_track $along $above]
+                # One track below the top one: on the top track, flush with the edge, the router found no via
+                # landing for a dozen pins (DRT-0255).
                 set y [expr {[snap_track [expr {$die_height - $width / 2}] $layer]}]
                 if {$y + $width / 2 > $die_height + 1e-6} {
                     set y [expr {$y - [lindex [dict get $tracks $layer] 1]}]
                 }
+                set y [expr {$y - [lindex [dict get $tracks $layer] 1]}]
                 set location [list $x $y]
                 set size [list $pin_length $width]
             }

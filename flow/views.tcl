@@ -57,6 +57,8 @@ write_spef $views/mfe_$corner.spef
 if {![file exists $views/mfe_$corner.spef]} {
     error "no parasitics were extracted"
 }
+# The timer reads the extracted parasitics back from the SPEF, as the integration team will.
+read_spef $views/mfe_$corner.spef
 
 # TIMING MODEL
 write_timing_model -library_name mfe_$corner -cell_name mfe $views/mfe_$corner.lib
@@ -71,8 +73,7 @@ if {$corner eq "ss"} {
     file copy -force $::env(SDC_FUNC) $views/mfe.func.sdc
     file copy -force $::env(SDC_SHIFT) $views/mfe.shift.sdc
 
-    # The pin order is the floorplan's, and each position is read back from the final layout, where routing moved
-    # the north pins down by one track.
+    # The pin order is the floorplan's, and each position is read back from the final layout.
     set order [open $results/pin_order.txt]
     set pins [open $views/mfe.pins w]
     set dbu [$block getDbUnitsPerMicron]

@@ -1,0 +1,147 @@
+source [file dirname [info script]]/setup.tcl
+
+# FAST CORNER
+# The kit's fast RVT library gives XOR2, XNOR2 and HAxp5 timing groups that the slow one lacks, and OpenSTA warns
+# of each on every read.
+suppress_message STA 1111
+foreach vt $vts {
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}VT_FF_nldm_211120.lib.gz
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_AO_${vt}VT_FF_nldm_211120.lib.gz
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_OA_${vt}VT_FF_nldm_211120.lib.gz
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}VT_FF_nldm_220122.lib.gz
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_FF_nldm_220123.lib
+}
+set slow_libraries {}
+set fast_libraries {}
+foreach library [get_libs *] {
+    set name [get_name $library]
+    if {![string match *_FF_* $name]} {
+        lappend slow_libraries $name
+    }
+    if {![string match *_SS_* $name]} {
+        lappend fast_libraries $name
+    }
+}
+define_scene slow -mode default -liberty $slow_libraries
+define_scene fast -mode default -liberty $fast_libraries
+
+read_db $results/8_route.odb
+set block [ord::get_db_block]
+
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FUNC)
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+set_dont_use $dont_use
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+proc report_scenes {label} {
+    set worst {}
+    foreach scene {slow fast} {
+        set found [sta::find_scene $scene]
+        set setup [sta::time_sta_ui [sta::worst_slack_scene $found max]]
+        set hold [sta::time_sta_ui [sta::worst_slack_scene $found min]]
+        puts [format "ECO %s %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps" $scene $label \
+            $setup [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $found max]] \
+            $hold [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $found min]]]
+        lappend worst $setup $hold
+    }
+    return [tcl::mathfunc::min {*}$worst]
+}
+
+# Parasitics are extracted with the kit's rules, which serve both corners, and read back as SPEF.
+proc extract {file} {
+    global platform
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $file
+    foreach scene {slow fast} {
+        read_spef -corner $scene $file
+    }
+}
+
+# ROUTED TIMING
+extract $results/8_route.spef
+set worst [report_scenes "routed"]
+report_checks -path_delay max -scenes slow -format full_clock_expanded -fields {slew cap fanout} -digits 1 \
+    > $reports/eco_setup_before.txt
+report_checks -path_delay min -scenes fast -format full_clock_expanded -fields {slew cap fanout} -digits 1 \
+    > $reports/eco_hold_before.txt
+
+# REPAIR
+# With a miss at either corner, timing is repaired on the extracted parasitics. Only the new and changed cells may
+# move in legalisation, and each net whose pins changed or moved loses its wires and is routed again, globally and
+# in detail; every other wire stays as it is.
+if {$worst < 0.0} {
+    set before [dict create]
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    }
+    set net_pins [dict create]
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        dict set net_pins [$net getName] [lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
+    }
+    global_route -start_incremental
+    repair_timing -setup -skip_pin_swap -setup_margin 5
+    repair_timing -hold -hold_margin 3
+    foreach inst [$block getInsts] {
+        if {[dict exists $before [$inst getName]] && [lindex [dict get $before [$inst getName]] 0] eq [[$inst getMaster] getName]} {
+            if {[$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus LOCKED
+            }
+        }
+    }
+    detailed_placement
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock] && [dict exists $before [$inst getName]]} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+    set touched [dict create]
+    set changed 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
+        incr changed
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set pins [lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
+        if {![dict exists $net_pins [$net getName]] || [dict get $net_pins [$net getName]] ne $pins} {
+            dict set touched [$net getName] $net
+        }
+    }
+    dict for {name net} $touched {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    puts "ECO $changed cells new, resized or moved; [dict size $touched] nets routed again"
+    check_placement -verbose
+    global_connect
+    global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+    detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+    set unconnected [unconnected_supply_pins $block]
+    if {[llength $unconnected]} {
+        error "[llength $unconnected] supply pins unconnected, first [lindex $unconnected 0]"
+    }
+    write_db $results/8_2_eco.odb
+    extract $results/8_2_eco.spef
+    report_scenes "after the ECO"
+    report_checks -path_delay max -scenes slow -format full_clock_expanded -fields {slew cap fanout} -digits 1 \
+        > $reports/eco_setup.txt
+    report_checks -path_delay min -scenes fast -format full_clock_expanded -fields {slew cap fanout} -digits 1 \
+        > $reports/eco_hold.txt
+} else {
+    puts "ECO nothing to repair"
+    write_db $results/8_2_eco.odb
+}

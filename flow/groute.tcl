@@ -1,0 +1,89 @@
+source [file dirname [info script]]/setup.tcl
+
+# FAST CORNER
+# The kit's fast RVT library gives XOR2, XNOR2 and HAxp5 timing groups that the slow one lacks, and OpenSTA warns
+# of each on every read.
+suppress_message STA 1111
+foreach vt $vts {
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}VT_FF_nldm_211120.lib.gz
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_AO_${vt}VT_FF_nldm_211120.lib.gz
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_OA_${vt}VT_FF_nldm_211120.lib.gz
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}VT_FF_nldm_220122.lib.gz
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_FF_nldm_220123.lib
+}
+set slow_libraries {}
+set fast_libraries {}
+foreach library [get_libs *] {
+    set name [get_name $library]
+    if {![string match *_FF_* $name]} {
+        lappend slow_libraries $name
+    }
+    if {![string match *_SS_* $name]} {
+        lappend fast_libraries $name
+    }
+}
+define_scene slow -mode default -liberty $slow_libraries
+define_scene fast -mode default -liberty $fast_libraries
+
+read_db $results/7_cts.odb
+set block [ord::get_db_block]
+
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FUNC)
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+set_dont_use $dont_use
+
+# GLOBAL ROUTE
+# Signals use M2 to M7 and clocks M4 to M7. M1 carries only the cell pins and rails, and M8 and M9 the power.
+# With 30% of M2 and M3 reserved, the global route used 41% of M2 and 52% of M3 but under 10% of M6 and M7, and
+# the first detailed route left 39,421 markers after its first pass. Half of M2 and M3 is reserved for the pin
+# access, so that longer nets climb, and 20% above.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M3 0.50
+set_global_routing_layer_adjustment M4-M7 0.20
+set start [clock seconds]
+global_route -congestion_iterations 100 -congestion_report_file $reports/route_congestion.rpt -verbose
+puts "ROUTE global route took [expr {[clock seconds] - $start}] s"
+
+proc report_scenes {label} {
+    foreach scene {slow fast} {
+        set found [sta::find_scene $scene]
+        puts [format "ROUTE %s %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps" $scene $label \
+            [sta::time_sta_ui [sta::worst_slack_scene $found max]] \
+            [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $found max]] \
+            [sta::time_sta_ui [sta::worst_slack_scene $found min]] \
+            [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $found min]]]
+    }
+}
+
+# TIMING REPAIR ON THE GLOBAL ROUTE
+# The placement's wire estimates miss the global route's by up to 65 ps on the index SRAM's row data, whose select
+# fans out to 256 registers. Timing is repaired on the global route's parasitics, with the hold margin of the tree's
+# repair, and the moved cells' nets are routed again incrementally.
+estimate_parasitics -global_routing
+report_scenes "after global route"
+report_checks -path_delay max -scenes slow -format full_clock_expanded -fields {slew cap fanout} -digits 1 \
+    > $reports/route_groute_setup_before_repair.txt
+set cells_before [llength [$block getInsts]]
+set start [clock seconds]
+repair_timing -setup -skip_pin_swap -setup_margin 10
+repair_timing -hold -hold_margin 5
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/route_congestion_incremental.rpt
+puts "ROUTE repair on the global route added [expr {[llength [$block getInsts]] - $cells_before}] cells in [expr {[clock seconds] - $start}] s"
+check_placement -verbose
+global_connect
+set unconnected [unconnected_supply_pins $block]
+if {[llength $unconnected]} {
+    error "[llength $unconnected] supply pins unconnected, first [lindex $unconnected 0]"
+}
+write_db $results/8_1_groute.odb
+
+estimate_parasitics -global_routing
+report_scenes "after repair"
+report_checks -path_delay max -scenes slow -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $reports/route_groute_setup.txt
+report_checks -path_delay min -scenes fast -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $reports/route_groute_hold.txt
