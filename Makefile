@@ -228,10 +228,15 @@ check-vt-bad:
 # Rebuilds every stage to GDS and the views, runs the sign-off command and then our own scripts on the final
 # design. Each failure is the next piece of work.
 .PHONY: signoff
+# The command's figures go to runs/signoff.csv. Our scripts run whatever its verdict, and the target fails if
+# either does.
 signoff: views
-	$(SIGNOFF) run signoff/mfe.toml --out build/signoff/mfe -j $(THREADS)
-	$(MAKE) --no-print-directory xcheck xcheck-netlist NETLIST=$(BUILD)/9_final.v latency latency-netlist NETLIST=$(BUILD)/9_final.v \
-		check-vt VT_ODB=$(BUILD)/9_final.odb scan-sim scan-sim-bad check-floorplan PLACED_ODB=$(BUILD)/9_final.odb
+	status=0; \
+	$(SIGNOFF) run signoff/mfe.toml --out build/signoff/mfe -j $(THREADS) --record || status=1; \
+	$(MAKE) --no-print-directory -k xcheck xcheck-netlist NETLIST=$(BUILD)/9_final.v latency \
+		latency-netlist NETLIST=$(BUILD)/9_final.v check-vt VT_ODB=$(BUILD)/9_final.odb scan-sim scan-sim-bad \
+		check-floorplan PLACED_ODB=$(BUILD)/9_final.odb || status=1; \
+	exit $$status
 
 # CLEAN
 .PHONY: clean-flow

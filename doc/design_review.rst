@@ -135,9 +135,10 @@ as follows.
        at slot 30.
      - cull unit bench at one to three pipes
    * - Can north-edge pins use the horizontal layers M4 and M6?
-     - Yes, placed one by one on the top track of each layer, since the pin
-       placer refuses horizontal layers on that edge.
-     - floorplan check (pin layers and sides)
+     - Yes, placed one by one, since the pin placer refuses horizontal
+       layers on that edge. On the top track the router found no via landing
+       for a dozen of them (DRT-0255), so they stand one track lower.
+     - floorplan check (pin layers and sides); run 4's detailed route
    * - Do M6 straps over the bank columns take the crossbar tracks?
      - Not judged yet; it needs the routed design.
      - open

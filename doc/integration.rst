@@ -76,4 +76,8 @@ Test
 
 Full scan, with seven chains on ``clk`` and one on ``pclk``. ``scan_en`` high
 selects shift, at 100 MHz on both clocks. Clock gates are transparent while
-``scan_en`` is high. Synchroniser flops are not on any chain.
+``scan_en`` is high. Synchroniser flops are not on any chain. The chains are
+stitched by location after placement and ordered again by clock leaf after
+the clock tree; ``build/mfe/7_scan_chains.txt`` lists each chain's flops from
+``scan_in`` to ``scan_out``. Every stage inverts, since the scan flops have
+only an inverted output.

@@ -43,7 +43,7 @@ without the macros (4,984.8 um2).
      - not run
      - ``first_placement.rst``
    * - 3
-     - this commit
+     - 3f825e9
      - detailed route, stopped
      - about 100,000 with the tree and hold buffers
      - 12,313.5
@@ -53,3 +53,15 @@ without the macros (4,984.8 um2).
      - 0
      - 30,435 (second pass, 30%)
      - ``first_route.rst``
+   * - 4
+     - 072dcd8
+     - detailed route
+     - 84,398 placed, 8,574 from the tree's repair, 399 from the repair on
+       the global route
+     - 12,313.5
+     - -18.7 (global route, after repair)
+     - -41.3 (global route, after repair)
+     - +2.7 at FF after the tree; -3.2 at FF after global route
+     - 0
+     - 34,963 (first pass)
+     - ``second_route.rst``

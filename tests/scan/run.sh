@@ -3,7 +3,7 @@ set -u
 
 mode=${1:-netlist}
 netlist=${2:-build/mfe/9_final.v}
-chains=${3:-build/mfe/scan_chains.txt}
+chains=${3:-build/mfe/7_scan_chains.txt}
 root=$(cd "$(dirname "$0")/../.." && pwd)
 out=${BUILD_DIR:-$root/build/mfe}/scan_sim/$mode
 cells=$FLOW_HOME/platforms/asap7/verilog/stdcell

@@ -1,0 +1,104 @@
+Second clock tree and route
+===========================
+
+Run 4 took the frozen RTL (commit 791e61d) through the whole flow from
+synthesis, with the floorplan's north pins one track below the top one, and
+then through the clock tree, global routing with repair, and detailed routing
+(``make route``). Figures are those that the stage scripts print into
+``build/mfe/logs``; timing is OpenROAD's on estimated parasitics (placement
+estimates at the tree, global-route estimates after it), not sign-off's.
+
+What changed against run 3
+--------------------------
+
+Each change answers a finding of run 3 (``first_route.rst``):
+
+- **Macro clocks.** Hung on the nearest leaf, the index SRAM's clock pin
+  (25 fF) was 31 um from its driver, with 370 ps of slew before sizing and a
+  clock about 80 ps later than the registers that write it; with the macros'
+  50 ps of hold, that gave the hold misses of -72.7 ps. Each macro clock pin
+  now has a BUFx12 of its own beside the pin, fed from the register tree at the
+  net whose arrival brings the macro's clock 40 ps ahead of the registers'
+  mean at the slow corner (measured: 3 to 30 ps ahead, slew 28 to 29 ps).
+- **Far sinks.** Five read-identifier registers of the gather unit lie 130 um
+  from the other registers of their clock gate; their leaf gave them 100 to
+  120 ps of slew whatever its driver. Registers still over 50 ps after sizing
+  now move to a buffer of their own at their centre.
+- **Chain order.** 10,488 of run 3's 14,282 hold buffers were on steps from QN
+  to SI between flops on different leaves. The chains are now reordered after
+  the tree, leaf by leaf, keeping each chain's flops and ends: leaf changes
+  along the chains fell from 14,777 to 2,758, and 1,852 buffers that served
+  only the old steps were removed. The hold margin of the repair fell from 10
+  to 5 ps, since a step on one leaf has about 28 ps of clock to output at the
+  fast corner against at most 12 ps of hold and 8 ps of uncertainty.
+- **Repair after global routing.** Repair on the global route's parasitics,
+  followed by incremental global routing, ran without GRT-0229.
+- **Layer use.** With 30% of M2 and M3 reserved, a global route of the new
+  tree used 41% of M2 and 52% of M3 but under 10% of M6 and M7. Half of M2 and
+  M3 is now reserved.
+- **Fill after routing.** Decap and fill no longer go in ahead of the router.
+
+Results
+-------
+
+.. code-block:: text
+
+   PLACE cells 84398, SLVT 67 (0.1%)
+   PLACE setup WNS -0.2 ps, TNS -0.2 ps
+   CTS chains reordered by leaf: 20595 flops, changes of leaf along the chains 14777 before and 2758 after; 1852 unloaded buffers removed
+   CTS repair added 8574 cells
+   CTS slow: setup WNS -26.2 ps, TNS -48.4 ps, hold WNS 11.4 ps, TNS 0.0 ps
+   CTS fast: setup WNS 147.8 ps, TNS 0.0 ps, hold WNS 2.7 ps, TNS 0.0 ps
+   CTS clock pins 20792, slew at the slow corner up to 45.8 ps (u_gather.table_index[2]_reg/CLK), 0 over 60 ps
+   CTS register arrival means 469.6 ps on clk and 112.4 ps on pclk at the slow corner; 1149 port registers, the farthest 26.0 ps off its mean (u_tri_pack.tri_data[235]_reg)
+   ROUTE slow after global route: setup WNS -69.5 ps, TNS -3376.4 ps, hold WNS 4.0 ps, TNS 0.0 ps
+   ROUTE fast after global route: setup WNS 188.4 ps, TNS 0.0 ps, hold WNS -17.7 ps, TNS -680.6 ps
+   ROUTE repair on the global route added 399 cells in 253 s
+   ROUTE slow after repair: setup WNS -18.7 ps, TNS -41.3 ps, hold WNS 9.4 ps, TNS 0.0 ps
+   ROUTE fast after repair: setup WNS 189.0 ps, TNS 0.0 ps, hold WNS -3.2 ps, TNS -5.5 ps
+
+Global-route usage with half of M2 and M3 reserved, no overflow on any layer:
+
+.. code-block:: text
+
+   M2  45.87%   M3  58.44%   M4  32.53%   M5  40.54%   M6  12.62%   M7  12.50%
+
+Diagnosis of what remains
+-------------------------
+
+- **Setup.** The worst paths end on the index SRAM's row-data registers and
+  the gather unit's AXI address registers, both on gated branches. The clock
+  gates' subtrees leave the ungated register tree at its root, so paths
+  between them get little credit for a common clock path, and 5% OCV on some
+  470 ps of latency takes 40 to 45 ps from them. The branch balance brings the
+  branches' means within 30 ps at the slow corner, but not the spread inside
+  the tree (latency 392 to 525 ps at SS, read by ``report_clock_latency``).
+- **Clock skew.** 238.8 ps of setup skew at SS in OpenSTA's report, of which
+  the largest part is the far read-identifier registers (525 ps) against the
+  earliest tri_pack registers (392 ps).
+
+Scan shift
+----------
+
+The netlist written from the tree's database (``7_cts.odb``), with the chains
+reordered by leaf, was flushed in Icarus (``tests/scan/run.sh`` with
+``build/mfe/7_scan_chains.txt``): every chain at its listed length, 257 or 258
+bits compared on each clk chain and 3,105 on the pclk chain, and ``SCAN PASS``.
+
+Detailed route
+--------------
+
+The first pass took 27 minutes at eight threads, with 33.7 GB at its peak
+(run 3: 38.7 GB), and left 34,963 markers (run 3: 39,421). Two in three are on
+M2, most of them end-of-line keep-outs:
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0    421      0    591      0     28      0     15      0
+   EOL                  0   1766      0    232      0    235      0     44      0     14      0      1
+   Metal Spacing      147    693      0   1595      0    618      0    436      0    100      0      5
+   Recheck             10   5191      0   3320      0   1114      0    309      0     29      0      8
+   Short                0   2020     66    606     28    447     81    468     10     65      0     11
+   eolKeepOut           0  12009      0    821      0   1138      0    231      0     37      0      3
+   Total wire length = 907045 um.

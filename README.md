@@ -8,19 +8,21 @@ The block is **not signed off**. The table gives each target of the requirements
 
 | Target | Requirement | Measured | Commit | State |
 |---|---|---|---|---|
-| Main clock, setup at SS, 5% OCV, 30 ps uncertainty | 941 ps | WNS +3.3 ps, TNS 0 at placement (ideal clocks); -61.8 ps after global route (run 3) | fe601e7 | met at placement; open after routing |
-| Hold at SS and FF, 8 ps uncertainty | no violation | -72.7 ps at SS and -71.0 ps at FF after the clock tree (run 3) | this landing | open |
+| Main clock, setup at SS, 5% OCV, 30 ps uncertainty | 941 ps | -0.2 ps at placement; -26.2 ps after the clock tree; -18.7 ps after repair on the global route (run 4, estimated parasitics) | 072dcd8 | open |
+| Hold at SS and FF, 8 ps uncertainty | no violation | after the clock tree +11.4 ps at SS and +2.7 ps at FF; after repair on the global route +9.4 ps at SS, -3.2 ps at FF (run 4, estimated parasitics) | 072dcd8 | open |
+| Clock-pin slew | at most 60 ps at the typical corner | at most 45.8 ps at SS after the clock tree (run 4, estimated parasitics) | 072dcd8 | met on estimates; sign-off not run |
+| Port registers against the mean clock arrival | within 30 ps | 26.0 ps at SS after the clock tree (run 4) | 072dcd8 | met on estimates; sign-off not run |
 | Sustained workload (40% culled) | at least 1.5 triangles a cycle | 1.616 | c308632 | met |
 | Sequencer model on the workload | at least 1.6 | 1.855 (window of 3) | 46613b1 | met |
 | Fill latency, beat to bank | at most 4 cycles | 3 (RTL and synthesised netlist) | 791e61d | met |
 | Pair latency, index read to output register | at most 8 cycles | 3 without conflicts, 8 at worst (six reads in one bank) | 791e61d | met |
 | Outline | 4:3, taller than wide, 46% starting utilisation | core 167.9 x 224.1 um at 45.96% | fe601e7 | met |
 | SLVT share | at most 25% of cells | 0.1% at placement | fe601e7 | met |
-| Planned size | about 48,000 placed cells | 84,549 | fe601e7 | open (see runs/trial_synthesis.rst) |
+| Planned size | about 48,000 placed cells | 84,398 at placement, 8,574 more from the tree's repair (run 4) | 072dcd8 | open (see runs/trial_synthesis.rst) |
 | Static IR drop | at most 3% per rail | not run | | open |
-| Routing | no violations | first detailed route stopped at 30,435 violations (run 3) | this landing | open |
+| Routing | no violations | run 4's detailed route: 34,963 markers after its first pass | this landing | open |
 | DRC, LVS | clean | not run, no GDS yet | | open |
-| Scan shift through every chain | every chain flushes | 8 chains, expected length and polarity (run 3) | this landing | met on the stitched netlist |
+| Scan shift through every chain | every chain flushes | 8 chains at their expected length and polarity on run 4's netlist after the tree, with the chains reordered by leaf | this landing | met before routing |
 
 ## RTL freeze
 
