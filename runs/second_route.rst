@@ -102,3 +102,14 @@ M2, most of them end-of-line keep-outs:
    Short                0   2020     66    606     28    447     81    468     10     65      0     11
    eolKeepOut           0  12009      0    821      0   1138      0    231      0     37      0      3
    Total wire length = 907045 um.
+
+Scan port budgets
+-----------------
+
+An early sign-off run on run 4's global route (``signoff run --early``) failed
+its sdc check in functional mode: the scan ports had an external delay of 0
+and no budget of the specification's. Commit after aabaf99 gives them the
+least budget of the west and east ports, 380 ps (the APB budget on the pclk
+chain), in the SDC and in ``signoff/mfe.toml``; the early run then passed sdc
+with 23 of 23 items. Run 4's database was built with the earlier SDC, so
+``make`` on that commit rebuilds from global placement.

@@ -47,11 +47,13 @@ set_output_delay {*}$outside -max 520 [get_ports {tri_valid tri_data[*] tri_tag[
 set_output_delay {*}$outside -min 0 [get_ports {tri_valid tri_data[*] tri_tag[*]}]
 
 # SCAN PORTS
-# Scan data moves only in shift mode. Here the scan ports keep no outside budget, so each chain's ports are held to a
-# full cycle of its own clock inside the block. Chain 7 is the pclk chain.
-set_input_delay {*}$outside -max 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+# Scan data moves only in shift mode, where the shift constraints budget it. Here scan_en is held at 0, scan_in
+# reaches only the flops' SI pins and scan_out carries the last flop of its chain; they keep the least budget of the
+# west and east ports, 380 ps, so that each keeps a setup and a hold check. Chain 7 is the pclk chain, with the APB
+# budget below.
+set_input_delay {*}$outside -max 380 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_output_delay {*}$outside -max 0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_output_delay {*}$outside -max 380 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 
 # APB
@@ -62,9 +64,9 @@ set_input_delay {*}$apb_outside -max 4000 $apb_inputs
 set_input_delay {*}$apb_outside -min 0 $apb_inputs
 set_output_delay {*}$apb_outside -max 4000 $apb_outputs
 set_output_delay {*}$apb_outside -min 0 $apb_outputs
-set_input_delay {*}$apb_outside -max 0 [get_ports {scan_in[7]}]
+set_input_delay {*}$apb_outside -max 4000 [get_ports {scan_in[7]}]
 set_input_delay {*}$apb_outside -min 0 [get_ports {scan_in[7]}]
-set_output_delay {*}$apb_outside -max 0 [get_ports {scan_out[7]}]
+set_output_delay {*}$apb_outside -max 4000 [get_ports {scan_out[7]}]
 set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[7]}]
 
 # RESETS

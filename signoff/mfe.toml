@@ -63,6 +63,16 @@ what = "unread_input"
 names = ["wi_data[0]", "wi_data[1]", "wi_data[2]", "wi_data[3]", "wi_data[4]", "apb_paddr[0]", "apb_paddr[1]", "apb_penable", "axi_rlast", "axi_rresp[0]"]
 reason = "the interface note ignores these: descriptor address bits [4:0], APB byte address bits, rlast of single-beat reads, and the EXOKAY bit (taken as OKAY); every access has wait states, so pready is never high in the setup phase and penable need not be read"
 
+# SCAN PORTS IN FUNCTIONAL MODE
+# The specification budgets the scan ports in shift mode only. In functional mode scan_en is held at 0, scan_in
+# reaches only the flops' SI pins and scan_out carries the last flop of its chain; the SDC gives them the least
+# budget of the west and east ports, so that each keeps a setup and a hold check.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.380]
+output_ns = [0.0, 0.380]
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
