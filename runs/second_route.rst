@@ -113,3 +113,16 @@ least budget of the west and east ports, 380 ps (the APB budget on the pclk
 chain), in the SDC and in ``signoff/mfe.toml``; the early run then passed sdc
 with 23 of 23 items. Run 4's database was built with the earlier SDC, so
 ``make`` on that commit rebuilds from global placement.
+
+The second pass took 45 minutes (peak 37.8 GB) and left 5,126 markers:
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6
+   Corner Spacing       0      1      0      0      0      0      0      0      0      0      0
+   CutSpcTbl            0      0      0      0    119      0    101      0      3      0      5
+   EOL                  0    372      0     42      0     50      0      6      0      4      0
+   Metal Spacing       60     92      0    680      0     87      0     38      0     43      0
+   Recheck              0    461      0    322      0     33      0      0      0      0      0
+   Short                0    158      2    112      1     45      0      4      0      3      0
+   eolKeepOut           0   1875      0    174      0    206      0     24      0      3      0

@@ -20,7 +20,7 @@ The block is **not signed off**. The table gives each target of the requirements
 | SLVT share | at most 25% of cells | 0.1% at placement | fe601e7 | met |
 | Planned size | about 48,000 placed cells | 84,398 at placement, 8,574 more from the tree's repair (run 4) | 072dcd8 | open (see runs/trial_synthesis.rst) |
 | Static IR drop | at most 3% per rail | not run | | open |
-| Routing | no violations | run 4's detailed route: 34,963 markers after its first pass | this landing | open |
+| Routing | no violations | run 4's detailed route: 34,963 markers after its first pass, 5,126 after its second | this landing | open |
 | DRC, LVS | clean | not run, no GDS yet | | open |
 | Scan shift through every chain | every chain flushes | 8 chains at their expected length and polarity on run 4's netlist after the tree, with the chains reordered by leaf | this landing | met before routing |
 
