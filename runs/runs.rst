@@ -63,5 +63,5 @@ without the macros (4,984.8 um2).
      - -41.3 (global route, after repair)
      - +2.7 at FF after the tree; -3.2 at FF after global route
      - 0
-     - 34,963 (first pass), 5,126 (second)
+     - 0 router markers; sign-off DRC 192 markers in two rules
      - ``second_route.rst``

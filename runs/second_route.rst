@@ -126,3 +126,113 @@ The second pass took 45 minutes (peak 37.8 GB) and left 5,126 markers:
    Recheck              0    461      0    322      0     33      0      0      0      0      0
    Short                0    158      2    112      1     45      0      4      0      3      0
    eolKeepOut           0   1875      0    174      0    206      0     24      0      3      0
+
+The router ended after its sixth pass with no marker, in 7,844 s at eight
+threads; check_antennas found nothing (the kit has no antenna rules):
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 34963.   (first pass)
+   [INFO DRT-0199]   Number of violations = 5126.
+   [INFO DRT-0199]   Number of violations = 3893.
+   [INFO DRT-0199]   Number of violations = 115.
+   [INFO DRT-0199]   Number of violations = 4.
+   [INFO DRT-0199]   Number of violations = 0.
+   ROUTE detailed route took 7844 s on 8 threads
+   ROUTE 0 router markers
+
+ECO on the routed database
+--------------------------
+
+Run 4's remaining stages were run by hand, since ``make`` on the current SDC
+rebuilds from global placement. ``flow/eco.tcl`` extracted the routed
+database with the kit's rules and read:
+
+.. code-block:: text
+
+   ECO slow routed: setup WNS -5.2 ps, TNS -5.2 ps, hold WNS -6.9 ps, TNS -12.4 ps
+   ECO fast routed: setup WNS 194.2 ps, TNS 0.0 ps, hold WNS -8.3 ps, TNS -219.9 ps
+   ECO 272 cells new, resized or moved; 544 nets routed again
+
+These equal sign-off's own figures on the same database below to 0.1 ps. The
+ECO's detailed route was killed by the kernel for lack of memory (31 GB) ten
+minutes in, while two sign-off runs shared the machine; it has not run again,
+so there is no ECO database yet.
+
+Sign-off on the routed database before the ECO
+----------------------------------------------
+
+``flow/finish.tcl`` was run on the routed database in a folder of its own
+(``build/x6``: fill, checks, DEF, netlist, GDS of 182.7 MB in three minutes),
+and the sign-off command judged it with ``-D build=build/x6`` in two parts,
+``--only placement,macros,grid,routing,antenna,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions``
+and ``--only drc,lvs``. The picture ``runs/route.png`` is of this database.
+Its lines, as printed:
+
+.. code-block:: text
+
+   FAIL  antenna      0 of 1 items passed, 43 s
+           note: the kit has no antenna rules
+   FAIL  placement    4 of 5 items passed, 60 s
+   FAIL  grid         7 of 8 items passed, 104 s
+   FAIL  macros       11 of 12 items passed, 316 s
+   OPEN  electrical   6 of 13 items passed, 514 s
+           fail slew/func/SS: 326 pins over; worst u_gather.g_record[6].vi_lines[0]_reg/SI 0.6178 ns (at most 0.32), _089520_/A1 0.5461 ns (at most 0.32)
+           fail slew/func/TT: 12 pins over; worst u_gather.g_record[6].vi_lines[0]_reg/SI 0.4612 ns (at most 0.32), u_gather.g_record[1].vi_line[4]_reg/SI 0.3663 ns (at most 0.32)
+           fail slew/func/FF: 1 pins over; worst u_gather.g_record[6].vi_lines[0]_reg/SI 0.3851 ns (at most 0.32)
+           fail slew/shift/SS: 326 pins over; worst u_gather.g_record[6].vi_lines[0]_reg/SI 0.6178 ns (at most 0.32), _089520_/A1 0.5461 ns (at most 0.32)
+           fail slew/shift/TT: 12 pins over; worst u_gather.g_record[6].vi_lines[0]_reg/SI 0.4612 ns (at most 0.32), u_gather.g_record[1].vi_line[4]_reg/SI 0.3663 ns (at most 0.32)
+           fail slew/shift/FF: 1 pins over; worst u_gather.g_record[6].vi_lines[0]_reg/SI 0.3851 ns (at most 0.32)
+           fail port_buffers: 15 ports meet logic with no buffer or pad between: apb_paddr[2], apb_paddr[3], apb_paddr[4], apb_paddr[5], apb_paddr[6] and 10 more
+           note: neither Liberty nor the SDC limits fanout
+   FAIL  parasitics   3 of 4 items passed, 516 s
+   OPEN  slack        29 of 36 items passed, 518 s
+           fail setup/func/SS: -0.00525 ns (at least 0), u_gather.group_word[2]_reg/QN to u_gather.read_vertex_b[9]_reg/D; 1 of 42519 endpoints miss, by 0.00525 ns in all
+           fail hold/func/SS: -0.006916 ns (at least 0), u_index_pack.region_error[4]_reg/QN to u_gather.g_queue[1].triangle_count[3]_reg/SI; 4 of 41552 endpoints miss, by 0.0124 ns in all
+           fail hold/func/TT: -0.005874 ns (at least 0), u_index_pack.region_error[4]_reg/QN to u_gather.g_queue[1].triangle_count[3]_reg/SI; 7 of 41552 endpoints miss, by 0.01802 ns in all
+           fail hold/func/FF: -0.008281 ns (at least 0), u_fill_xbar.g_entry[15].index[15]_reg/QN to u_fill_xbar.g_entry[2].lanes[6]_reg/SI; 124 of 41552 endpoints miss, by 0.2199 ns in all
+           fail hold/shift/SS: -0.006916 ns (at least 0), u_index_pack.region_error[4]_reg/QN to u_gather.g_queue[1].triangle_count[3]_reg/SI; 4 of 41552 endpoints miss, by 0.0124 ns in all
+           fail hold/shift/TT: -0.005874 ns (at least 0), u_index_pack.region_error[4]_reg/QN to u_gather.g_queue[1].triangle_count[3]_reg/SI; 7 of 41552 endpoints miss, by 0.01802 ns in all
+           fail hold/shift/FF: -0.008281 ns (at least 0), u_fill_xbar.g_entry[15].index[15]_reg/QN to u_fill_xbar.g_entry[2].lanes[6]_reg/SI; 124 of 41552 endpoints miss, by 0.2199 ns in all
+           note: paths that touch fakeram7_64x256, fakeregfile_64x64 are estimates: the timing views are typical only
+   FAIL  corners      11 of 12 items passed, 518 s
+           note: one set of RC rules serves the slow and the fast corner
+   FAIL  routing      6 of 7 items passed, 1323 s
+           note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+   FAIL  lvs          7 of 8 items passed, 214 s
+           note: black boxes with no layout, taken as their LEF pins: fakeram7_64x256, fakeregfile_64x64
+           note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
+   OPEN  drc          3 of 5 items passed, 1238 s
+           fail rule/M6.W.2: 165 of 'Max. vertical width of M6 : 640nm' at (136.38, 112.16) in mfe, (136.57, 114.16) in mfe, (125.58, 155.36) in mfe and 162 more; stock blocks have none
+           fail rule/V7.M7.EN.1: 27 of 'Min. enclosure of V7 by M7 on at least two opposite sides : 11nm' at (33.78, 69.74) in mfe, (28.38, 69.74) in mfe, (120.37, 50.14) in mfe and 24 more; stock blocks have none
+           note: black boxes with no layout, taken as their LEF pins: fakeram7_64x256, fakeregfile_64x64
+           note: the deck ran on 83 of the die's 414 windows; --seed draws others
+           note: 41143 markers lie in 16 rules that stock blocks break too, and are not judged
+
+Each group shown as FAIL with every item passed but one failed only on its
+``signoff/pending`` row, which then had nothing left to hold: placement,
+macros, grid, antenna, parasitics, corners, routing and lvs. Those rows are
+removed.
+
+Diagnosis of the sign-off misses
+--------------------------------
+
+- **Slack.** One setup endpoint misses by 5.3 ps at SS, and hold misses at
+  every corner by at most 8.3 ps (124 endpoints at FF), most of them steps
+  from QN to SI. The ECO stage would repair them on the extracted parasitics;
+  its reading before repair equalled sign-off's. It needs the machine to
+  itself: its detailed route was killed at 31 GB while sign-off ran beside it.
+- **Slew.** 326 pins at SS are over the kit's 320 ps. The worst are SI pins of
+  scan flops: the chains are reordered by leaf after the tree, and no
+  ``repair_design`` follows, so a long new step from QN to SI stays unbuffered.
+  The tree stage needs a ``repair_design`` after the reordering.
+- **Port buffers.** The flow runs no ``buffer_ports``, so 15 ports (APB
+  address bits and 10 more) reach logic directly. Placement needs
+  ``buffer_ports`` ahead of its ``repair_design``.
+- **DRC.** 165 markers of M6.W.2 (maximum width of the horizontal M6 across
+  it, 640 nm) and 27 of V7.M7.EN.1. Every place that the command prints lies
+  on a row of the 1.6 um M8 straps (y = 4.16 + 21.6 k um for VDD), where
+  ``add_pdn_connect -layers {M5 M8}`` stacks vias through M6 and M7. That the
+  stack's M6 and M7 pads take the strap's full 1.6 um is the likely cause; it
+  has not been confirmed in the layout. M7 straps across M8, joined to M6 by
+  their own vias, would avoid the stack.

@@ -1,10 +1,14 @@
 include = "signoff/mfe.limits.toml"
 design = "design.json"
 
+# The flow's results folder; another run's folder can be judged with -D build=FOLDER.
+[vars]
+build = "build/mfe"
+
 [files]
-synth = "build/mfe/1_synth.v"
-odb = "build/mfe/9_final.odb"
-gds = "build/mfe/9_final.gds"
+synth = "$build/1_synth.v"
+odb = "$build/9_final.odb"
+gds = "$build/9_final.gds"
 
 # MODES
 [[mode]]

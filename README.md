@@ -2,14 +2,14 @@
 
 Groton-MFE is the meshlet fetch and culling front end of one graphics processing cluster of a mesh-shading GPU. It takes meshlet work items from task dispatch, reads each meshlet's descriptor from the cluster's L1 over an AXI4 read master, culls the meshlet against six frustum planes and its normal cone on two FP32 fused multiply-add pipes, gathers the vertex records of the survivors into eight vertex banks, and sends triangle pairs with their six vertex records to primitive setup. It is one flat block on ASAP7, timed at 941 ps (1.0625 GHz) at the SS corner, with ten SRAM macros. The RTL is Verilog, and the flow is our own Yosys and OpenROAD Tcl, one script per stage, driven by make.
 
-<img src="runs/place.png" width="300" alt="Placed block: the eight vertex banks in two columns at the center, the index SRAM in the north-east and the queue SRAM at the south edge">
+<img src="runs/route.png" width="300" alt="Routed block of run 4: the eight vertex banks in two columns at the center, the index SRAM in the north-east and the queue SRAM at the south edge">
 
-The block is **not signed off**. The table gives each target of the requirements against what has been measured, with the commit of each figure.
+The block is **not signed off**. The table gives each target of the requirements against what has been measured, with the commit of each figure. Run 4's sign-off figures come from `signoff run --only` on its routed database before the ECO stage, which was built with the scan-port budgets from before commit e344efc (runs/second_route.rst); no full sign-off run has been made yet.
 
 | Target | Requirement | Measured | Commit | State |
 |---|---|---|---|---|
-| Main clock, setup at SS, 5% OCV, 30 ps uncertainty | 941 ps | -0.2 ps at placement; -26.2 ps after the clock tree; -18.7 ps after repair on the global route (run 4, estimated parasitics) | 072dcd8 | open |
-| Hold at SS and FF, 8 ps uncertainty | no violation | after the clock tree +11.4 ps at SS and +2.7 ps at FF; after repair on the global route +9.4 ps at SS, -3.2 ps at FF (run 4, estimated parasitics) | 072dcd8 | open |
+| Main clock, setup at SS, 5% OCV, 30 ps uncertainty | 941 ps | sign-off on run 4's route before its ECO: -5.25 ps, one endpoint of 42,519 | 072dcd8 (run 4) | open |
+| Hold at SS, TT and FF, 8 ps uncertainty | no violation | sign-off on run 4's route before its ECO: -6.9 ps at SS, -5.9 ps at TT, -8.3 ps at FF (124 endpoints) | 072dcd8 (run 4) | open |
 | Clock-pin slew | at most 60 ps at the typical corner | at most 45.8 ps at SS after the clock tree (run 4, estimated parasitics) | 072dcd8 | met on estimates; sign-off not run |
 | Port registers against the mean clock arrival | within 30 ps | 26.0 ps at SS after the clock tree (run 4) | 072dcd8 | met on estimates; sign-off not run |
 | Sustained workload (40% culled) | at least 1.5 triangles a cycle | 1.616 | c308632 | met |
@@ -20,8 +20,9 @@ The block is **not signed off**. The table gives each target of the requirements
 | SLVT share | at most 25% of cells | 0.1% at placement | fe601e7 | met |
 | Planned size | about 48,000 placed cells | 84,398 at placement, 8,574 more from the tree's repair (run 4) | 072dcd8 | open (see runs/trial_synthesis.rst) |
 | Static IR drop | at most 3% per rail | not run | | open |
-| Routing | no violations | run 4's detailed route: 34,963 markers after its first pass, 5,126 after its second | this landing | open |
-| DRC, LVS | clean | not run, no GDS yet | | open |
+| Routing | no violations | run 4: 0 router markers after six passes (2 h 11 min at 8 threads); sign-off routing, antenna, placement, grid and macros pass | 072dcd8 (run 4) | met on run 4's route |
+| DRC, LVS | clean | run 4's GDS: LVS passes; DRC has 165 M6.W.2 and 27 V7.M7.EN.1 markers on the rows of the M8 straps | 072dcd8 (run 4) | LVS met, DRC open |
+| Slew, capacitance, port buffers | Liberty's limits, a buffer at each port | run 4: 326 pins over 320 ps at SS (scan SI steps), 15 ports with no buffer | 072dcd8 (run 4) | open |
 | Scan shift through every chain | every chain flushes | 8 chains at their expected length and polarity on run 4's netlist after the tree, with the chains reordered by leaf | this landing | met before routing |
 
 ## RTL freeze
