@@ -516,6 +516,13 @@ while {$again} {
 }
 puts "CTS chains reordered by leaf: $total flops, changes of leaf along the chains $steps_before before and $steps_after after; $removed unloaded buffers removed"
 
+# REPAIR OF THE NEW STEPS
+# A step from QN to SI can be long after the reordering: in run 4, 326 pins were over the kit's 320 ps of slew at
+# sign-off, most of them SI pins. Slew and capacitance are repaired before timing.
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
 # PORT BUDGETS ON THE TREE
 # The SDC read again measures the mean clock arrival of the built tree, and the port budgets take it as reference.
 set ::clock_tree_built 1

@@ -6,6 +6,25 @@ source $platform/setRC.tcl
 set_dont_use $dont_use
 estimate_parasitics -placement
 
+# PORT BUFFERS
+# Every input and output port gets a buffer of its own beside its pin, so that the ports' load and drive are the
+# buffer's whatever the logic behind them. The clock ports are left to the tree, and scan_en, held by the SDC's case
+# analysis, to the buffering at stitching.
+buffer_ports -inputs -outputs
+set unbuffered {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND} || [$bterm getName] in {clk pclk scan_en}} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+        if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            lappend unbuffered [$bterm getName]
+            break
+        }
+    }
+}
+puts "PLACE [llength $unbuffered] ports without a buffer of their own: [lrange $unbuffered 0 9]"
+
 # ELECTRICAL REPAIR
 repair_design
 detailed_placement

@@ -236,3 +236,19 @@ Diagnosis of the sign-off misses
   stack's M6 and M7 pads take the strap's full 1.6 um is the likely cause; it
   has not been confirmed in the layout. M7 straps across M8, joined to M6 by
   their own vias, would avoid the stack.
+
+Fixes tried on run 4's databases
+--------------------------------
+
+Two of the fixes above were run on run 4's databases in folders of their own,
+and are in the flow for the next run:
+
+- ``buffer_ports`` in the placement stage, on run 4's global placement,
+  inserted 628 input and 505 output buffers and left 0 ports without a buffer
+  of their own; placement then had 85,531 cells (run 4: 84,398) and the same
+  WNS of -0.2 ps.
+- ``repair_design`` after the reordering of the chains, on run 4's stitched
+  database, found 83 slew violations and inserted 189 buffers on 83 nets.
+
+Neither has been through routing or sign-off yet, and the grid's fix for the
+DRC markers has not been made.
