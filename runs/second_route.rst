@@ -209,9 +209,20 @@ Its lines, as printed:
            note: the deck ran on 83 of the die's 414 windows; --seed draws others
            note: 41143 markers lie in 16 rules that stock blocks break too, and are not judged
 
+The rest of the first part ended 48 minutes in:
+
+.. code-block:: text
+
+   PASS  exceptions   3 of 3 items passed, 2878 s
+   FAIL  clocks       16 of 17 items passed, 2878 s
+   PASS  constrained  19 of 19 items passed, 2878 s
+           note: timed by set_max_delay alone, with no port budget: preset_n, rst_n
+   PASS  sdc          23 of 23 items passed, 2879 s
+   figures: die_area_um2=38673 core_area_um2=37635 cell_area_um2=15836 wire_length_um=9.0343e+05 period_ns=0.941 setup_slack_ns=-0.00525 hold_slack_ns=-0.008281
+
 Each group shown as FAIL with every item passed but one failed only on its
 ``signoff/pending`` row, which then had nothing left to hold: placement,
-macros, grid, antenna, parasitics, corners, routing and lvs. Those rows are
+macros, grid, antenna, parasitics, corners, routing, clocks and lvs. Those rows are
 removed.
 
 Diagnosis of the sign-off misses

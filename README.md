@@ -10,8 +10,8 @@ The block is **not signed off**. The table gives each target of the requirements
 |---|---|---|---|---|
 | Main clock, setup at SS, 5% OCV, 30 ps uncertainty | 941 ps | sign-off on run 4's route before its ECO: -5.25 ps, one endpoint of 42,519 | 072dcd8 (run 4) | open |
 | Hold at SS, TT and FF, 8 ps uncertainty | no violation | sign-off on run 4's route before its ECO: -6.9 ps at SS, -5.9 ps at TT, -8.3 ps at FF (124 endpoints) | 072dcd8 (run 4) | open |
-| Clock-pin slew | at most 60 ps at the typical corner | at most 45.8 ps at SS after the clock tree (run 4, estimated parasitics) | 072dcd8 | met on estimates; sign-off not run |
-| Port registers against the mean clock arrival | within 30 ps | 26.0 ps at SS after the clock tree (run 4) | 072dcd8 | met on estimates; sign-off not run |
+| Clock-pin slew | at most 60 ps at the typical corner | 45.8 ps at SS after the clock tree; sign-off's clocks check passes on run 4's route | 072dcd8 (run 4) | met on run 4's route |
+| Port registers against the mean clock arrival | within 30 ps | 26.0 ps at SS after the clock tree; sign-off's clocks check passes on run 4's route | 072dcd8 (run 4) | met on run 4's route |
 | Sustained workload (40% culled) | at least 1.5 triangles a cycle | 1.616 | c308632 | met |
 | Sequencer model on the workload | at least 1.6 | 1.855 (window of 3) | 46613b1 | met |
 | Fill latency, beat to bank | at most 4 cycles | 3 (RTL and synthesised netlist) | 791e61d | met |
