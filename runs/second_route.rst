@@ -263,3 +263,19 @@ and are in the flow for the next run:
 
 Neither has been through routing or sign-off yet, and the grid's fix for the
 DRC markers has not been made.
+
+Our scripts on run 4's routed netlist
+-------------------------------------
+
+On the netlist and database that ``flow/finish.tcl`` wrote from run 4's route
+(``build/x6``):
+
+- ``make check-vt``: SLVT is 0.66% of the 97,329 standard cells; pass.
+- ``make check-floorplan``: all 48 floorplan and scan checks pass.
+- ``tests/latency/run.sh netlist``: pass, fill latency 3 cycles and pair
+  latency 8 cycles at worst.
+- ``tests/xcheck/run.sh netlist``: **fails**. ``scan_out`` is unknown in all
+  900 checked cycles after reset. Each ``scan_out`` now carries the last flop
+  of its chain, which has no reset, where the RTL ties it low. The interface
+  note does not say what ``scan_out`` carries in functional operation; the
+  miss stands in ``signoff/pending`` under ``xcheck``.
