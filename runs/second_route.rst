@@ -279,3 +279,26 @@ On the netlist and database that ``flow/finish.tcl`` wrote from run 4's route
   of its chain, which has no reset, where the RTL ties it low. The interface
   note does not say what ``scan_out`` carries in functional operation; the
   miss stands in ``signoff/pending`` under ``xcheck``.
+
+Power and IR drop
+-----------------
+
+``signoff run -D build=build/x6 --only power,ir`` ran the workload on the
+routed netlist:
+
+.. code-block:: text
+
+   FAIL  power        4 of 5 items passed, 442 s
+           note: activity comes from a run without cell delays, so glitch power is left out
+           note: the power of fakeregfile_64x64, fakeram7_64x256 is only what Liberty and power.macro_mw state, if anything, so power and IR drop are estimates
+   OPEN  ir           0 of 2 items passed, 786 s
+           fail drop/VDD: 4.3346 % (at most 3), 30.3 mV at bank[0].u_bank.u_macro (78.7, 195.36)
+           fail drop/VSS: 4.3369 % (at most 3), 30.4 mV at bank[2].u_bank.u_macro (78.7, 134.88)
+           note: static, with ideal supplies: VDD over its 8 pin shapes on M9; VSS over its 8 pin shapes on M9
+   figures: power_mw=99.766
+
+Power failed only on its pending row, which is removed. The drop is worst at
+the vertex banks in the middle of the die, which the grid reaches only through
+the M5 straps over each macro and the via stacks to M8; each net has only 8
+pin shapes on M9. More M9 straps, and M7 straps between M6 and M8 in place of
+the via stacks that the DRC markers point to, are the next changes to the grid.

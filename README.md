@@ -19,7 +19,7 @@ The block is **not signed off**. The table gives each target of the requirements
 | Outline | 4:3, taller than wide, 46% starting utilisation | core 167.9 x 224.1 um at 45.96% | fe601e7 | met |
 | SLVT share | at most 25% of cells | 0.1% at placement | fe601e7 | met |
 | Planned size | about 48,000 placed cells | 84,398 at placement, 97,329 on the routed database, taps and fill aside (run 4) | 072dcd8 (run 4) | open (see runs/trial_synthesis.rst) |
-| Static IR drop | at most 3% per rail | not run | | open |
+| Static IR drop | at most 3% per rail | 4.33% on VDD, 4.34% on VSS at 99.8 mW on the workload, worst at the vertex banks (run 4's route) | 072dcd8 (run 4) | open |
 | Routing | no violations | run 4: 0 router markers after six passes (2 h 11 min at 8 threads); sign-off routing, antenna, placement, grid and macros pass | 072dcd8 (run 4) | met on run 4's route |
 | DRC, LVS | clean | run 4's GDS: LVS passes; DRC has 165 M6.W.2 and 27 V7.M7.EN.1 markers on the rows of the M8 straps | 072dcd8 (run 4) | LVS met, DRC open |
 | Slew, capacitance, port buffers | Liberty's limits, a buffer at each port | run 4: 326 pins over 320 ps at SS (scan SI steps), 15 ports with no buffer | 072dcd8 (run 4) | open |
