@@ -274,6 +274,7 @@ On the netlist and database that ``flow/finish.tcl`` wrote from run 4's route
 - ``make check-floorplan``: all 48 floorplan and scan checks pass.
 - ``tests/latency/run.sh netlist``: pass, fill latency 3 cycles and pair
   latency 8 cycles at worst.
+- ``tests/scan/run.sh netlist``: every chain at its listed length, ``SCAN PASS``.
 - ``tests/xcheck/run.sh netlist``: **fails**. ``scan_out`` is unknown in all
   900 checked cycles after reset. Each ``scan_out`` now carries the last flop
   of its chain, which has no reset, where the RTL ties it low. The interface

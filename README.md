@@ -24,7 +24,7 @@ The block is **not signed off**. The table gives each target of the requirements
 | DRC, LVS | clean | run 4's GDS: LVS passes; DRC has 165 M6.W.2 and 27 V7.M7.EN.1 markers on the rows of the M8 straps | 072dcd8 (run 4) | LVS met, DRC open |
 | Slew, capacitance, port buffers | Liberty's limits, a buffer at each port | run 4: 326 pins over 320 ps at SS (scan SI steps), 15 ports with no buffer | 072dcd8 (run 4) | open |
 | Four-state run after reset | no control output unknown | RTL passes; run 4's routed netlist fails: scan_out is unknown, carrying an unreset flop | this landing | open |
-| Scan shift through every chain | every chain flushes | 8 chains at their expected length and polarity on run 4's netlist after the tree, with the chains reordered by leaf | this landing | met before routing |
+| Scan shift through every chain | every chain flushes | 8 chains at their expected length and polarity on run 4's routed netlist, with the chains reordered by leaf | 072dcd8 (run 4) | met on run 4's route |
 
 ## RTL freeze
 
