@@ -154,7 +154,7 @@ synchronous to ``pclk``, and the two resets, which are asynchronous.
    * - ``scan_out``
      - out
      - 8
-     - Scan chain outputs
+     - Scan chain outputs, low while ``scan_en`` is low
 
 The three links are valid/ready handshakes. A transfer takes place at a rising
 edge of ``clk`` at which valid and ready are both high. Once valid is high it
@@ -164,7 +164,8 @@ to keep it on ``wi_valid`` and ``axi_rvalid``. The block's ready outputs
 (``wi_ready``, ``axi_rready``) may fall without a transfer.
 
 Every output except ``apb_prdata`` and ``scan_out`` comes straight from a
-register. ``tri_ready`` and ``axi_arready`` are used in the same cycle (no
+register. Each ``scan_out`` is the last flop of its chain gated with
+``scan_en``, so it is low in functional operation, from reset onwards. ``tri_ready`` and ``axi_arready`` are used in the same cycle (no
 ready latency), so a transfer can take place at every edge.
 
 Work items

@@ -441,16 +441,10 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         lappend members $inst
         set inst [chain_next [[$inst findITerm QN] getNet]]
     }
-    # The port buffer of scan_out, whose input the last QN drives.
-    set port_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
-    set port_buffer ""
-    foreach iterm [$port_net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set port_buffer [$iterm getInst]
-        }
-    }
-    if {$port_buffer eq ""} {
-        error "scan_out\[$chain\] has no port buffer"
+    # The gate ahead of the port buffer of scan_out, whose input the last QN drives.
+    set port_gate [$block findInst "scan_out_gate_$chain"]
+    if {$port_gate eq "NULL"} {
+        error "scan_out\[$chain\] has no gate"
     }
     set leaves [dict create]
     set position 0
@@ -487,9 +481,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         set previous [[$inst findITerm QN] getNet]
         puts $chain_file [string map {\\ {}} [$inst getName]]
     }
-    set buffer_input [$port_buffer findITerm A]
-    $buffer_input disconnect
-    $buffer_input connect $previous
+    set gate_input [$port_gate findITerm A]
+    $gate_input disconnect
+    $gate_input connect $previous
     incr total [llength $order]
 }
 close $chain_file

@@ -108,8 +108,11 @@ for {set chain 0} {$chain < $clk_chains} {incr chain} {
 lappend chains [by_bands [lsort -real -index 1 [dict get $flops pclk]] $band 1]
 
 # STITCHING
-# SI of each flop leaves the flop's own D and takes the QN of the flop before it, so every stage inverts. The last
-# QN replaces the tie at the port buffer of scan_out.
+# SI of each flop leaves the flop's own D and takes the QN of the flop before it, so every stage inverts. The tie at
+# the port buffer of scan_out gives way to an AND gate of the last QN and scan_en, so that scan_out stays low in
+# functional operation, as the RTL's tie does, rather than carry a flop that has no reset.
+set db [ord::get_db]
+set scan_enable [[$block findBTerm scan_en] getNet]
 set lengths {}
 set chain_list [open $results/scan_chains.txt w]
 puts $chain_list "# chain clock length, then one flop a line from scan_in to scan_out"
@@ -150,8 +153,16 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
     }
     set buffer_input [$port_buffer findITerm A]
     set tie [$buffer_input getNet]
+    set suffix [lindex [split [[$port_buffer getMaster] getName] _] end]
+    set gate [odb::dbInst_create $block [$db findMaster AND2x2_ASAP7_75t_$suffix] "scan_out_gate_$chain"]
+    $gate setLocation {*}[$port_buffer getLocation]
+    $gate setPlacementStatus PLACED
+    set gated [odb::dbNet_create $block "scan_out_gated_$chain"]
+    [$gate findITerm A] connect $previous
+    [$gate findITerm B] connect $scan_enable
+    [$gate findITerm Y] connect $gated
     $buffer_input disconnect
-    $buffer_input connect $previous
+    $buffer_input connect $gated
     if {[llength [$tie getITerms]] == 1} {
         set tie_cell [[lindex [$tie getITerms] 0] getInst]
         odb::dbInst_destroy $tie_cell
