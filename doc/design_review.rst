@@ -140,8 +140,9 @@ as follows.
        for a dozen of them (DRT-0255), so they stand one track lower.
      - floorplan check (pin layers and sides); run 4's detailed route
    * - Do M6 straps over the bank columns take the crossbar tracks?
-     - Not judged yet; it needs the routed design.
-     - open
+     - No. Run 4's detailed route ended with no markers, and its global route
+       used 13% of M6.
+     - run 4's route
    * - Is IR drop worst at the bank columns?
      - Not judged yet; static IR drop has not been run.
      - open

@@ -80,4 +80,5 @@ selects shift, at 100 MHz on both clocks. Clock gates are transparent while
 stitched by location after placement and ordered again by clock leaf after
 the clock tree; ``build/mfe/7_scan_chains.txt`` lists each chain's flops from
 ``scan_in`` to ``scan_out``. Every stage inverts, since the scan flops have
-only an inverted output.
+only an inverted output. Each ``scan_out`` is gated by ``scan_en`` and is low
+in functional operation.

@@ -514,7 +514,9 @@ Scan
 
 Full scan replaces every flop but the synchroniser flops. Seven chains run on
 ``clk`` and one on ``pclk``, stitched by placement. ``scan_out`` is tied low
-in the RTL until stitching.
+in the RTL until stitching. The stitched netlist takes the last flop of each
+chain through an AND gate with ``scan_en``, so ``scan_out`` stays low in
+functional operation, as the RTL's tie does.
 
 Floorplan
 ---------
