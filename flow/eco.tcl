@@ -65,16 +65,18 @@ proc extract {file} {
 # ROUTED TIMING
 extract $results/8_route.spef
 set worst [report_scenes "routed"]
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts "ECO routed: $electrical slew and capacitance violations"
 report_checks -path_delay max -scenes slow -format full_clock_expanded -fields {slew cap fanout} -digits 1 \
     > $reports/eco_setup_before.txt
 report_checks -path_delay min -scenes fast -format full_clock_expanded -fields {slew cap fanout} -digits 1 \
     > $reports/eco_hold_before.txt
 
 # REPAIR
-# With a miss at either corner, timing is repaired on the extracted parasitics. Only the new and changed cells may
-# move in legalisation, and each net whose pins changed or moved loses its wires and is routed again, globally and
-# in detail; every other wire stays as it is.
-if {$worst < 0.0} {
+# With a timing miss at either corner, or a slew or capacitance violation, the design is repaired on the extracted
+# parasitics. Only the new and changed cells may move in legalisation, and each net whose pins changed or moved
+# loses its wires and is routed again, globally and in detail; every other wire stays as it is.
+if {$worst < 0.0 || $electrical > 0} {
     set before [dict create]
     foreach inst [$block getInsts] {
         dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
@@ -85,6 +87,7 @@ if {$worst < 0.0} {
         dict set net_pins [$net getName] [lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
     }
     global_route -start_incremental
+    repair_design
     repair_timing -setup -skip_pin_swap -setup_margin 5
     repair_timing -hold -hold_margin 3
     foreach inst [$block getInsts] {
@@ -137,6 +140,7 @@ if {$worst < 0.0} {
     write_db $results/8_2_eco.odb
     extract $results/8_2_eco.spef
     report_scenes "after the ECO"
+    puts "ECO after the ECO: [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}] slew and capacitance violations"
     report_checks -path_delay max -scenes slow -format full_clock_expanded -fields {slew cap fanout} -digits 1 \
         > $reports/eco_setup.txt
     report_checks -path_delay min -scenes fast -format full_clock_expanded -fields {slew cap fanout} -digits 1 \
