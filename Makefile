@@ -81,9 +81,14 @@ groute: cts
 route: groute
 	$(call stage,route,$(BUILD)/8_1_groute.odb flow/setup.tcl flow/droute.tcl,$(BUILD)/8_route.odb,$(OPENROAD_RUN) flow/droute.tcl)
 
-# The last timing misses are repaired on the routed database, with extracted parasitics.
+# The last timing misses are repaired on the routed database, with parasitics extracted in a session of their own.
+# Repair is off until its detailed route has been shown on a routed database (runs/third_route.rst), so that the
+# stage then only reports the routed timing and passes the database on.
+ECO_REPAIR ?= 0
+ECO_RUN = EXTRACT_ODB=$(BUILD)/8_route.odb EXTRACT_SPEF=$(BUILD)/8_route.spef $(OPENROAD_RUN) flow/extract.tcl \
+	&& ECO_REPAIR=$(ECO_REPAIR) $(OPENROAD_RUN) flow/eco.tcl
 eco: route
-	$(call stage,eco,$(BUILD)/8_route.odb $(SDC_FUNC) flow/setup.tcl flow/eco.tcl,$(BUILD)/8_2_eco.odb,$(OPENROAD_RUN) flow/eco.tcl)
+	$(call stage,eco,$(BUILD)/8_route.odb $(SDC_FUNC) flow/setup.tcl flow/extract.tcl flow/eco.tcl,$(BUILD)/8_2_eco.odb,$(ECO_RUN))
 
 finish: eco
 	$(call stage,finish,$(BUILD)/8_2_eco.odb flow/setup.tcl flow/finish.tcl,$(BUILD)/9_final.gds,$(OPENROAD_RUN) flow/finish.tcl)

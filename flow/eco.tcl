@@ -51,19 +51,13 @@ proc report_scenes {label} {
     return [tcl::mathfunc::min {*}$worst]
 }
 
-# Parasitics are extracted with the kit's rules, which serve both corners, and read back as SPEF.
-proc extract {file} {
-    global platform
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $file
-    foreach scene {slow fast} {
-        read_spef -corner $scene $file
-    }
+# The routed parasitics come from their own session, since extract_parasitics drops the router's patches, and a
+# detailed route after it in the same session found 1.5 million markers in run 5.
+foreach scene {slow fast} {
+    read_spef -corner $scene $results/8_route.spef
 }
 
 # ROUTED TIMING
-extract $results/8_route.spef
 set worst [report_scenes "routed"]
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 puts "ECO routed: $electrical slew and capacitance violations"
@@ -76,7 +70,7 @@ report_checks -path_delay min -scenes fast -format full_clock_expanded -fields {
 # With a timing miss at either corner, or a slew or capacitance violation, the design is repaired on the extracted
 # parasitics. Only the new and changed cells may move in legalisation, and each net whose pins changed or moved
 # loses its wires and is routed again, globally and in detail; every other wire stays as it is.
-if {$worst < 0.0 || $electrical > 0} {
+if {$::env(ECO_REPAIR) && ($worst < 0.0 || $electrical > 0)} {
     set before [dict create]
     foreach inst [$block getInsts] {
         dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
@@ -138,7 +132,12 @@ if {$worst < 0.0 || $electrical > 0} {
         error "[llength $unconnected] supply pins unconnected, first [lindex $unconnected 0]"
     }
     write_db $results/8_2_eco.odb
-    extract $results/8_2_eco.spef
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $results/8_2_eco.spef
+    foreach scene {slow fast} {
+        read_spef -corner $scene $results/8_2_eco.spef
+    }
     report_scenes "after the ECO"
     puts "ECO after the ECO: [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}] slew and capacitance violations"
     report_checks -path_delay max -scenes slow -format full_clock_expanded -fields {slew cap fanout} -digits 1 \
@@ -146,6 +145,6 @@ if {$worst < 0.0 || $electrical > 0} {
     report_checks -path_delay min -scenes fast -format full_clock_expanded -fields {slew cap fanout} -digits 1 \
         > $reports/eco_hold.txt
 } else {
-    puts "ECO nothing to repair"
+    puts "ECO no repair (ECO_REPAIR $::env(ECO_REPAIR))"
     write_db $results/8_2_eco.odb
 }
