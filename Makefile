@@ -85,8 +85,8 @@ route: groute
 # Repair is off until its detailed route has been shown on a routed database (runs/third_route.rst), so that the
 # stage then only reports the routed timing and passes the database on.
 ECO_REPAIR ?= 0
-ECO_RUN = EXTRACT_ODB=$(BUILD)/8_route.odb EXTRACT_SPEF=$(BUILD)/8_route.spef $(OPENROAD_RUN) flow/extract.tcl \
-	&& ECO_REPAIR=$(ECO_REPAIR) $(OPENROAD_RUN) flow/eco.tcl
+ECO_RUN = ( EXTRACT_ODB=$(BUILD)/8_route.odb EXTRACT_SPEF=$(BUILD)/8_route.spef $(OPENROAD_RUN) flow/extract.tcl \
+	&& ECO_REPAIR=$(ECO_REPAIR) $(OPENROAD_RUN) flow/eco.tcl )
 eco: route
 	$(call stage,eco,$(BUILD)/8_route.odb $(SDC_FUNC) flow/setup.tcl flow/extract.tcl flow/eco.tcl,$(BUILD)/8_2_eco.odb,$(ECO_RUN))
 
