@@ -93,6 +93,12 @@ eco: route
 finish: eco
 	$(call stage,finish,$(BUILD)/8_2_eco.odb flow/setup.tcl flow/finish.tcl,$(BUILD)/9_final.gds,$(OPENROAD_RUN) flow/finish.tcl)
 
+# The routed picture in runs/ is drawn offscreen from the final database and reduced with ImageMagick.
+.PHONY: picture
+picture: finish
+	QT_QPA_PLATFORM=offscreen $(OPENROAD_RUN) flow/picture.tcl > $(LOGS)/picture.log 2>&1
+	convert $(BUILD)/9_final.png -resize 400x -colors 64 runs/route.png
+
 # HAND-OFF VIEWS
 # Each corner's views are written in a session of their own, so that the fast model carries only fast timing.
 VIEWS := build/views

@@ -66,8 +66,9 @@ accepts nothing until ``CTRL.ENABLE`` is written again.
 Power
 -----
 
-The supply pins are VDD and VSS on M9. The block was checked for static IR
-drop with its own grid fed at its M9 pins. The requirement allows 3% per rail
+The supply pins are VDD and VSS straps on M9, 1.6 um wide and running
+north to south, with a strap of each net every 5.4 um. The block was checked
+for static IR drop with its own grid fed at its M9 pins. The requirement allows 3% per rail
 in all, and the block's own share is what it measures here. The top's grid
 and bumps add their drop on top of it.
 
