@@ -65,3 +65,15 @@ without the macros (4,984.8 um2).
      - 0
      - 0 router markers; sign-off DRC 192 markers in two rules
      - ``second_route.rst``
+   * - 5
+     - e0ba84e to 01d774d
+     - GDS, views and a full sign-off run, with the ECO's repair off
+     - 85,531 placed, 7,916 from the tree's repair, 252 from the repair on
+       the global route
+     - 12,313.5
+     - -11.4 (sign-off, SS)
+     - -31.1 (sign-off, SS)
+     - -8.5 at FF, -3.9 at TT, met at SS (sign-off)
+     - 0
+     - 0 router markers; sign-off DRC passes
+     - ``third_route.rst``
