@@ -144,8 +144,10 @@ as follows.
        used 13% of M6.
      - run 4's route
    * - Is IR drop worst at the bank columns?
-     - Not judged yet; static IR drop has not been run.
-     - open
+     - Yes. Run 4's grid dropped 4.33% at the register files of the vertex
+       banks. M7 straps and M8 and M9 straps every 5.4 um brought the worst
+       drop to 2.76%, still at a bank.
+     - sign-off ir on runs 4 and 5
    * - Can AR and R deadlock through a shared buffer?
      - Yes, if a vertex-index list read is issued without a list buffer
        entry reserved for it: the list beat blocks the R channel, the vertex
