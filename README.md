@@ -25,7 +25,7 @@ The block is **not signed off**. Run 5 is the first full `make signoff`: it rebu
 | Slew, capacitance, port buffers | Liberty's limits, a buffer at each port | 114 pins over 320 ps at SS (112 scan SI pins, 2 port buffers on an overloaded tie net); every port has a buffer | run 5 (01d774d) | open |
 | Four-state run after reset | no control output unknown | passes on the RTL and on the final netlist, with scan_out gated by scan_en | run 5 (01d774d) | met |
 | Final netlist against the RTL | proved equal | sign-off rtl: 5 outputs, 9 SRAM inputs and 4,877 registers not shown equal; equiv against the synthesised netlist and gatesim pass | run 5 (01d774d) | open |
-| Scan shift through every chain | every chain flushes | SCANPLACEHOLDER | run 5 (01d774d) | SCANSTATE |
+| Scan shift through every chain | every chain flushes | 8 chains at their expected length and polarity on run 5's final netlist, with scan_out gated by scan_en | run 5 (01d774d) | met |
 
 ## RTL freeze
 
