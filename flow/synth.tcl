@@ -41,10 +41,36 @@ read_slang -D SYNTHESIS --keep-hierarchy --top mfe -G CULL_PIPES=$::env(CULL_PIP
 hierarchy -check -top mfe
 
 # GENERIC SYNTHESIS
+# The steps are those of Yosys's synth script, with three changes that keep every RTL register as one named flop,
+# so that path reports name them and the comparison with the RTL pairs them. Don't-care bits are kept (-keepdc), since
+# a register that only ever loads a constant would otherwise become a tie, and differ from the RTL before its first
+# load. Read registers stay out of the memories' read ports (-nordff), which would otherwise take a copy of an address
+# register under a generated name. State machines keep their encoding.
 # Registers are named in their own module before flattening, so that each keeps the name of the signal that it
-# holds (the equivalence check matches them) and synchroniser flops keep their instance path.
-synth -top mfe -booth -run :fine
-synth -top mfe -run fine:check -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+# holds and synchroniser flops keep their instance path.
+yosys proc
+check
+opt_expr -keepdc
+opt_clean
+check
+opt -nodffe -nosdff -keepdc
+opt -keepdc
+wreduce -keepdc
+peepopt
+opt_clean
+booth
+alumacc
+share
+opt -keepdc
+memory -nomap -nordff
+opt_clean
+opt -fast -keepdc -mux_bool -fine
+memory_map
+opt -keepdc -mux_bool -fine
+techmap -map +/techmap.v -map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+opt -fast -keepdc
+hierarchy -check
+check
 yosys rename -wire -suffix _reg t:\$_*DFF*
 flatten
 
@@ -57,11 +83,12 @@ foreach module {mfe_sync mfe_reset_sync} {
     }
 }
 close $synchronisers
-opt -purge
+opt -purge -keepdc
+yosys rename -wire -suffix _reg t:\$_*DFF*
 
 # FLOPS
 dfflibmap {*}$liberty_args {*}$dont_use_args
-opt
+opt -keepdc
 
 # LOGIC
 setundef -zero

@@ -79,3 +79,9 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_triangles_per_cycle"
 min = 1.5
+
+# OUTLINE AT RTL FREEZE
+# 4:3 core at 46% starting utilisation: die 170.100 x 227.352 um
+[[goal]]
+figure = "die_area_um2"
+max = 38673
