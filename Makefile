@@ -84,11 +84,11 @@ route: groute
 # The last timing misses are repaired on the routed database, with parasitics extracted in a session of their own.
 # Repair is off until its detailed route has been shown on a routed database (runs/third_route.rst), so that the
 # stage then only reports the routed timing and passes the database on.
-ECO_REPAIR ?= 0
+ECO_REPAIR ?= 1
 ECO_RUN = ( EXTRACT_ODB=$(BUILD)/8_route.odb EXTRACT_SPEF=$(BUILD)/8_route.spef $(OPENROAD_RUN) flow/extract.tcl \
 	&& ECO_REPAIR=$(ECO_REPAIR) $(OPENROAD_RUN) flow/eco.tcl )
 eco: route
-	$(call stage,eco,$(BUILD)/8_route.odb $(SDC_FUNC) flow/setup.tcl flow/extract.tcl flow/eco.tcl,$(BUILD)/8_2_eco.odb,$(ECO_RUN))
+	$(call stage,eco,$(BUILD)/8_route.odb $(SDC_FUNC) $(SDC_SHIFT) flow/setup.tcl flow/extract.tcl flow/eco.tcl,$(BUILD)/8_2_eco.odb,$(ECO_RUN))
 
 finish: eco
 	$(call stage,finish,$(BUILD)/8_2_eco.odb flow/setup.tcl flow/finish.tcl,$(BUILD)/9_final.gds,$(OPENROAD_RUN) flow/finish.tcl)
@@ -98,6 +98,14 @@ finish: eco
 picture: finish
 	QT_QPA_PLATFORM=offscreen $(OPENROAD_RUN) flow/picture.tcl > $(LOGS)/picture.log 2>&1
 	convert $(BUILD)/9_final.png -resize 400x -colors 64 runs/route.png
+
+# CELLS BY UNIT
+# A hierarchical synthesis of the same RTL gives each unit's share of the cells, for the size estimate in runs/.
+.PHONY: unit-cells
+unit-cells:
+	mkdir -p build/unit_cells
+	UNIT_CELLS_DIR=build/unit_cells $(YOSYS) -c flow/unit_cells.tcl > build/unit_cells/unit_cells.log 2>&1
+	python3 flow/unit_cells.py build/unit_cells/unit_stat.txt runs/unit_cells.txt
 
 # HAND-OFF VIEWS
 # Each corner's views are written in a session of their own, so that the fast model carries only fast timing.

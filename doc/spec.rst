@@ -3,10 +3,10 @@ Groton-MFE design specification
 
 Groton-MFE is the meshlet fetch and culling front end of one graphics
 processing cluster. It is one flat block on ASAP7, timed at 941 ps at the SS
-corner, with about 48,000 placed cells and ten SRAM macros. What the ports and
-registers show is in the interface note. This note describes how the block is
-built: its units, their pipelines and the signals between them, the memories,
-the clocks and resets, and the floorplan.
+corner, with about 80,000 synthesised cells (86,000 placed) and ten SRAM
+macros. What the ports and registers show is in the interface note. This note
+describes how the block is built: its units, their pipelines and the signals
+between them, the memories, the clocks and resets, and the floorplan.
 
 Data flow
 ---------
@@ -518,11 +518,82 @@ in the RTL until stitching. The stitched netlist takes the last flop of each
 chain through an AND gate with ``scan_en``, so ``scan_out`` stays low in
 functional operation, as the RTL's tie does.
 
+Size
+----
+
+The plan estimated about 48,000 placed cells. Trial synthesis gave about
+80,000, and placement about 86,000 with the clock gates' buffers, port buffers
+and repair. The plan counted about 8,000 flops of storage, but the skid
+buffers of four wide ports, the ID table, the gather list buffer and the cull
+pipes' records bring the block to about 20,700 flops. ASAP7 has no flop with
+an enable, so wide holding registers are clock gated rather than given a
+multiplexer each.
+
+Cells by unit, from a hierarchical synthesis of the frozen RTL at the SS
+corner (``make unit-cells``), the ten macros aside. The flat netlist shares
+some logic across unit edges, so it is about 3% smaller than the sum.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Flops
+   * - ``mfe_gather``
+     - 19,970
+     - 6,496
+   * - ``mfe_cull`` (two pipes)
+     - 19,267
+     - 2,384
+   * - ``mfe_fill_xbar``
+     - 8,319
+     - 3,081
+   * - ``mfe_read_xbar``
+     - 7,813
+     - 1,152
+   * - ``mfe_index_pack``
+     - 6,334
+     - 1,385
+   * - ``mfe_tri_pack``
+     - 5,020
+     - 1,280
+   * - ``mfe_tri_seq``
+     - 4,802
+     - 1,049
+   * - ``mfe_r_in``
+     - 4,249
+     - 1,576
+   * - ``mfe_cfg``
+     - 3,785
+     - 1,192
+   * - ``mfe_desc_fetch``
+     - 3,008
+     - 632
+   * - ``mfe_wi_in``, ``mfe_ar_arb``, ``mfe_apb``, reset synchronisers
+     - 1,489
+     - 441
+   * - Sum
+     - 84,056
+     - 20,668
+   * - Flat synthesis (run 6)
+     - 81,568
+     - 20,946
+
+The flat netlist keeps registers that only ever load a constant, so it has a
+few more flops than the hierarchical sum.
+
+Each cull pipe costs about 9,400 cells. One pipe tests a meshlet every 32
+cycles, and with 40% of meshlets culled the sustained workload reaches only
+1.179 triangles a cycle against the required 1.5. Two pipes give 1.616 and a
+third adds 1%, so the block has two.
+
 Floorplan
 ---------
 
-The core is 3:4, taller than wide, sized for 46% starting utilisation (cells
-and macros of the synthesised netlist over the core area). West band: the AXI
+The core is 3:4, taller than wide, and was sized at RTL freeze for 46%
+starting utilisation (cells and macros of the synthesised netlist over the
+core area). The outline is now fixed: a core of 167.940 x 224.100 um in a die
+of 170.100 x 227.352 um, which run 6's netlist fills to 46.7%. West band: the AXI
 and work-item registers, the ID table and the first fill stage. North two
 thirds, center: the banks in two columns of four, the west column facing west
 toward the fill crossbar, the east column mirrored and facing east toward the

@@ -1,37 +1,50 @@
 source [file dirname [info script]]/setup.tcl
 
-# FAST CORNER
-# The kit's fast RVT library gives XOR2, XNOR2 and HAxp5 timing groups that the slow one lacks, and OpenSTA warns
-# of each on every read.
+# CORNERS AND MODES
+# Sign-off judges setup and hold at the slow, typical and fast corners, in functional and in shift mode, so the ECO
+# loads all six: the slow corner's Liberty comes from the setup, the fast and typical ones go beside it, and the
+# macros' typical views serve every corner.
+# The kit's fast and typical RVT libraries give XOR2, XNOR2 and HAxp5 timing groups that the slow one lacks, and
+# OpenSTA warns of each on every read.
 suppress_message STA 1111
-foreach vt $vts {
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}VT_FF_nldm_211120.lib.gz
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_AO_${vt}VT_FF_nldm_211120.lib.gz
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_OA_${vt}VT_FF_nldm_211120.lib.gz
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}VT_FF_nldm_220122.lib.gz
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_FF_nldm_220123.lib
+foreach corner {FF TT} {
+    foreach vt $vts {
+        read_liberty $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}VT_${corner}_nldm_211120.lib.gz
+        read_liberty $platform/lib/NLDM/asap7sc7p5t_AO_${vt}VT_${corner}_nldm_211120.lib.gz
+        read_liberty $platform/lib/NLDM/asap7sc7p5t_OA_${vt}VT_${corner}_nldm_211120.lib.gz
+        read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}VT_${corner}_nldm_220122.lib.gz
+        read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_${corner}_nldm_220123.lib
+    }
 }
-set slow_libraries {}
-set fast_libraries {}
+set corner_libraries [dict create slow {} typ {} fast {}]
 foreach library [get_libs *] {
     set name [get_name $library]
-    if {![string match *_FF_* $name]} {
-        lappend slow_libraries $name
-    }
-    if {![string match *_SS_* $name]} {
-        lappend fast_libraries $name
+    foreach {corner others} {slow {*_FF_* *_TT_*} typ {*_FF_* *_SS_*} fast {*_SS_* *_TT_*}} {
+        if {![string match [lindex $others 0] $name] && ![string match [lindex $others 1] $name]} {
+            dict lappend corner_libraries $corner $name
+        }
     }
 }
-define_scene slow -mode default -liberty $slow_libraries
-define_scene fast -mode default -liberty $fast_libraries
+set scenes {}
+foreach mode {func shift} {
+    set_mode $mode
+    foreach corner {slow typ fast} {
+        set scene [expr {$mode eq "func" ? $corner : "${corner}_$mode"}]
+        define_scene $scene -mode $mode -liberty [dict get $corner_libraries $corner]
+        lappend scenes $scene
+    }
+}
 
 read_db $results/8_route.odb
 set block [ord::get_db_block]
 
 set ::clock_tree_built 1
-read_constraints $::env(SDC_FUNC)
-unset_case_analysis [get_ports scan_en]
-set_propagated_clock [all_clocks]
+foreach {mode sdc} [list func $::env(SDC_FUNC) shift $::env(SDC_SHIFT)] {
+    set_mode $mode
+    read_constraints $sdc $mode
+    set_propagated_clock [all_clocks]
+}
+set_mode func
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set_dont_use $dont_use
@@ -39,7 +52,7 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 
 proc report_scenes {label} {
     set worst {}
-    foreach scene {slow fast} {
+    foreach scene $::scenes {
         set found [sta::find_scene $scene]
         set setup [sta::time_sta_ui [sta::worst_slack_scene $found max]]
         set hold [sta::time_sta_ui [sta::worst_slack_scene $found min]]
@@ -53,7 +66,7 @@ proc report_scenes {label} {
 
 # The routed parasitics come from their own session, since extract_parasitics drops the router's patches, and a
 # detailed route after it in the same session found 1.5 million markers in run 5.
-foreach scene {slow fast} {
+foreach scene $scenes {
     read_spef -corner $scene $results/8_route.spef
 }
 
@@ -63,7 +76,7 @@ set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_vi
 puts "ECO routed: $electrical slew and capacitance violations"
 report_checks -path_delay max -scenes slow -format full_clock_expanded -fields {slew cap fanout} -digits 1 \
     > $reports/eco_setup_before.txt
-report_checks -path_delay min -scenes fast -format full_clock_expanded -fields {slew cap fanout} -digits 1 \
+report_checks -path_delay min -scenes {fast typ fast_shift typ_shift} -format full_clock_expanded -fields {slew cap fanout} -digits 1 \
     > $reports/eco_hold_before.txt
 
 # REPAIR
@@ -83,7 +96,7 @@ if {$::env(ECO_REPAIR) && ($worst < 0.0 || $electrical > 0)} {
     global_route -start_incremental
     repair_design
     repair_timing -setup -skip_pin_swap -setup_margin 5
-    repair_timing -hold -hold_margin 3
+    repair_timing -hold -hold_margin 4
     foreach inst [$block getInsts] {
         if {[dict exists $before [$inst getName]] && [lindex [dict get $before [$inst getName]] 0] eq [[$inst getMaster] getName]} {
             if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -126,7 +139,39 @@ if {$::env(ECO_REPAIR) && ($worst < 0.0 || $electrical > 0)} {
     check_placement -verbose
     global_connect
     global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
-    detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+    # The detailed route can stop with DRT-1231, a pin without an access point, on nets that the repair did not touch.
+    # Those nets lose their wires too, and the route runs again, up to three times.
+    for {set attempt 1} {1} {incr attempt} {
+        set log $reports/eco_droute_$attempt.log
+        set failed [catch {tee -file $log {detailed_route -output_drc $reports/eco_drc.rpt -verbose 1}} message]
+        if {!$failed} break
+        set text "[read [set channel [open $log]]]\n$message"
+        close $channel
+        if {$attempt >= 3 || ![string match *DRT-1231* $text]} {
+            error "ECO detailed route failed (attempt $attempt): $message"
+        }
+        set named 0
+        foreach line [split $text \n] {
+            if {![string match *DRT-1231* $line]} continue
+            foreach word [regexp -all -inline {[^\s,;:()]+} $line] {
+                foreach candidate [list $word [string trim $word .]] {
+                    set net [$block findNet $candidate]
+                    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+                    if {[$net getWire] ne "NULL"} {
+                        odb::dbWire_destroy [$net getWire]
+                    }
+                    dict set touched [$net getName] $net
+                    incr named
+                }
+            }
+        }
+        if {!$named} {
+            error "ECO detailed route stopped with DRT-1231 on no net that the log names: $message"
+        }
+        puts "ECO detailed route attempt $attempt stopped with DRT-1231: $named named nets lose their wires"
+        global_route -start_incremental
+        global_route -end_incremental
+    }
     set unconnected [unconnected_supply_pins $block]
     if {[llength $unconnected]} {
         error "[llength $unconnected] supply pins unconnected, first [lindex $unconnected 0]"
@@ -135,14 +180,14 @@ if {$::env(ECO_REPAIR) && ($worst < 0.0 || $electrical > 0)} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     write_spef $results/8_2_eco.spef
-    foreach scene {slow fast} {
+    foreach scene $scenes {
         read_spef -corner $scene $results/8_2_eco.spef
     }
     report_scenes "after the ECO"
     puts "ECO after the ECO: [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}] slew and capacitance violations"
     report_checks -path_delay max -scenes slow -format full_clock_expanded -fields {slew cap fanout} -digits 1 \
         > $reports/eco_setup.txt
-    report_checks -path_delay min -scenes fast -format full_clock_expanded -fields {slew cap fanout} -digits 1 \
+    report_checks -path_delay min -scenes {fast typ fast_shift typ_shift} -format full_clock_expanded -fields {slew cap fanout} -digits 1 \
         > $reports/eco_hold.txt
 } else {
     puts "ECO no repair (ECO_REPAIR $::env(ECO_REPAIR))"

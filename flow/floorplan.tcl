@@ -6,12 +6,13 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # OUTLINE
-# The core holds the synthesised cells and macros at 46% and is 3 wide by 4 tall. The die adds 1.08 um on the west,
-# east and north for the pins, and 2.16 um on the south, so that the first row lies on the M4 track grid and a macro
-# can stand flush with the south edge. The north margin is stretched by up to one M4 pitch so that the top M4 track
-# lies on the die edge.
-set utilisation 0.46
-set aspect [expr {4.0 / 3.0}]
+# The outline was fixed at RTL freeze: the synthesised cells and macros of that netlist at 46% in a core 3 wide by 4
+# tall, 167.940 x 224.100 um. It stays fixed, so that a change of synthesis script moves the utilisation, not the
+# outline. The die adds 1.08 um on the west, east and north for the pins, and 2.16 um on the south, so that the first
+# row lies on the M4 track grid and a macro can stand flush with the south edge. The north margin is stretched by up
+# to one M4 pitch so that the top M4 track lies on the die edge: the die is 170.100 x 227.352 um.
+set core_width 167.940
+set core_height 224.100
 set margin 1.08
 set south_margin 2.16
 set site_width 0.054
@@ -28,15 +29,19 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set core_area [expr {($cell_area + $macro_area) / $utilisation}]
-set core_width [expr {round(sqrt($core_area / $aspect) / $site_width) * $site_width}]
-set core_height [expr {round($core_width * $aspect / (2 * $row_height)) * 2 * $row_height}]
+set utilisation [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 set core_top [expr {$south_margin + $core_height}]
 set m4_pitch 0.048
 set m4_offset 0.012
 set die_top [expr {(ceil(($core_top + $margin - $m4_offset - 0.012) / $m4_pitch)) * $m4_pitch + $m4_offset + 0.012}]
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height $die_top
+if {abs($die_width - 170.100) > 1e-6 || abs($die_height - 227.352) > 1e-6} {
+    error [format "FLOORPLAN die %.3f x %.3f um is not the outline fixed at RTL freeze" $die_width $die_height]
+}
+if {$utilisation > 0.50} {
+    error [format "FLOORPLAN starting utilisation %.1f%% is over 50%% in the fixed outline" [expr {100 * $utilisation}]]
+}
 
 puts [format "FLOORPLAN cell area %.1f um2, macro area %.1f um2, utilisation %.2f" $cell_area $macro_area $utilisation]
 puts [format "FLOORPLAN core %.3f x %.3f um (%.1f um2, %.2f%%), die %.3f x %.3f um" \

@@ -61,6 +61,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 puts [format "PLACE cells %d, SLVT %d (%.1f%%)" $cells $slvt [expr {100.0 * $slvt / $cells}]]
+report_tie_nets [ord::get_db_block] "PLACE"
 puts [format "PLACE setup WNS %.1f ps, TNS %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
 
 write_db $results/5_place.odb

@@ -32,9 +32,10 @@ foreach macro $macros {
 }
 
 # Reads an SDC and stops on any warning, so that a constraint which matches nothing fails the stage.
-proc read_constraints {file} {
+proc read_constraints {file {mode ""}} {
+    set mode_args [expr {$mode eq "" ? {} : [list -mode $mode]}]
     sta::redirect_string_begin
-    set failed [catch {read_sdc $file} message]
+    set failed [catch {read_sdc {*}$mode_args $file} message]
     set log [sta::redirect_string_end]
     puts -nonewline $log
     if {$failed} {
@@ -120,4 +121,32 @@ proc in_synchroniser {name prefixes} {
         }
     }
     return 0
+}
+
+# The largest fan-out and the longest span of the nets that tie cells drive.
+proc report_tie_nets {block label} {
+    set count 0
+    set fanout 0
+    set span 0
+    foreach inst [$block getInsts] {
+        if {![string match TIE* [[$inst getMaster] getName]]} continue
+        incr count
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+            set net [$iterm getNet]
+            set loads [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]
+            set fanout [expr {max($fanout, $loads)}]
+            if {![$inst isPlaced]} continue
+            set xs {}
+            set ys {}
+            foreach pin [$net getITerms] {
+                lassign [[$pin getInst] getLocation] x y
+                lappend xs $x
+                lappend ys $y
+            }
+            set span [expr {max($span, [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+        }
+    }
+    puts [format "%s %d tie cells, largest fan-out %d, longest span %.1f um" $label $count $fanout \
+        [expr {$span / double([$block getDbUnitsPerMicron])}]]
 }
