@@ -209,6 +209,12 @@ wrap modulo 2^40.
      - ``VB_BASE + 8 x v`` for vertex index ``v``
      - One read for each group of records in one line, IDs 32 to 63
 
+Vertex records are grouped by line in the order of their local indices. A line
+whose local indices form one unbroken run, with no vertex index repeated, is
+read exactly once. Any other line is read at least once and at most once for
+each local index that points into it. The testbench holds the block to these
+counts for every line, and to no read outside them.
+
 ``VI_BASE`` bits [1:0] and ``VB_BASE`` bits [5:0] are ignored (taken as zero),
 so a vertex record never straddles a line. Every read is a single beat of one
 aligned line (a descriptor is half a line), so no read crosses a 4 KB

@@ -220,8 +220,14 @@ class Case:
         errors = sorted(self.window_line(line) for line in self.memory.slave_errors)
         writes = self.state.apb_writes()
 
+        # reads of one kind and address add up over the meshlets
+        reads = {}
+        for kind, address, fewest, most in result.reads:
+            before = reads.get((kind, address), (0, 0))
+            reads[(kind, address)] = (before[0] + fewest, before[1] + most)
+
         info = [len(writes), len(self.work_items), len(result.pairs), self.window_tag, len(errors),
-                self.ctrl, result.valid_triangles()]
+                self.ctrl, result.valid_triangles(), len(reads), result.free_record_reads]
         counts = [result.meshlets, result.culled, len(result.pairs), result.errors, result.status,
                   mfe_model.STATUS_BITS & ~(result.status_unknown & ~result.status)]
         files = {
@@ -233,6 +239,8 @@ class Case:
             "exp.hex": [f"{p.tag:010x}{p.data if p.data_defined else 0:096x}" for p in result.pairs],
             "status.hex": [f"{w:08x}" for w in counts],
             "item_pairs.hex": [f"{n:08x}" for n in item_pairs],
+            "read_list.hex": [f"{kind:01x}{address:010x}{fewest:04x}{most:04x}"
+                          for (kind, address), (fewest, most) in reads.items()],
         }
         for name, content in files.items():
             (folder / name).write_text("".join(line + "\n" for line in content))

@@ -29,6 +29,12 @@ TAG_ERROR_MESHLET = 1 << 34
 MAX_VERTICES = 64
 MAX_TRIANGLES = 124
 
+# read kinds, one for each use of the read IDs
+READ_DESCRIPTOR = 0
+READ_TRIANGLES = 1
+READ_INDICES = 2
+READ_RECORDS = 3
+
 
 # MEMORY
 
@@ -134,6 +140,11 @@ class Result:
         self.errors = 0
         self.status = 0
         self.status_unknown = 0
+        self.reads = []
+        self.free_record_reads = 0
+
+    def expect_read(self, kind, address, fewest=1, most=1):
+        self.reads.append((kind, address, fewest, most))
 
     def valid_triangles(self):
         return sum(p.triangles() for p in self.pairs)
@@ -147,7 +158,7 @@ class Model:
         self.state = state
         self.ctrl = ctrl
 
-    def read_span(self, start, length):
+    def read_span(self, start, length, kind, result):
         """Bytes at start to start + length - 1 (modulo 2^40), one read a line, and whether any read failed."""
         data = bytearray()
         failed = False
@@ -158,31 +169,46 @@ class Model:
             if address >> 6 != line:
                 line = address >> 6
                 content, response = self.memory.read(line)
+                result.expect_read(kind, line << 6)
                 failed |= is_error(response)
             data.append(content[address & (LINE_BYTES - 1)])
         return bytes(data), failed
 
-    def read_records(self, vertex_indices):
-        """Record of each local index, grouped into one read a line."""
+    def read_records(self, vertex_indices, result):
+        """Record of each local index, and the reads of each record line."""
         base = self.state.vb_base & ~(LINE_BYTES - 1)
         lines = {}
+        locals_of_line = {}
         failed = False
         records = []
-        for vertex in vertex_indices:
+        for local, vertex in enumerate(vertex_indices):
             address = (base + 8 * vertex) & ADDRESS_MASK
             line = address >> 6
             if line not in lines:
                 lines[line] = self.memory.read(line)
+                locals_of_line[line] = []
                 failed |= is_error(lines[line][1])
+            locals_of_line[line].append(local)
             content = lines[line][0]
             offset = address & (LINE_BYTES - 1)
             records.append(int.from_bytes(content[offset:offset + 8], "little"))
+
+        # A local index joins an open group of its line unless the group has its lane or its bank. An
+        # unbroken run of local indices with distinct records therefore fills one group, which nothing
+        # closes early, and takes exactly one read. Any other line takes one read at least and one for
+        # each local index at most.
+        for line, local_indices in locals_of_line.items():
+            run = local_indices[-1] - local_indices[0] + 1 == len(local_indices)
+            distinct = len({vertex_indices[j] for j in local_indices}) == len(local_indices)
+            most = 1 if run and distinct else len(local_indices)
+            result.expect_read(READ_RECORDS, line << 6, 1, most)
         return records, failed
 
     def meshlet(self, work_item, result):
         meshlet_id = (work_item >> 40) & 0xFFFFFF
         address = work_item & ADDRESS_MASK & ~31
         content, response = self.memory.read(address >> 6)
+        result.expect_read(READ_DESCRIPTOR, address)
         half = 32 * ((address >> 5) & 1)
         descriptor = Descriptor(content[half:half + 32])
 
@@ -204,19 +230,24 @@ class Model:
         vertex_count = descriptor.vertex_count
         triangle_count = descriptor.triangle_count
         list_start = (self.state.tri_base + descriptor.triangle_offset) & ADDRESS_MASK
-        corners, list_failed = self.read_span(list_start, 3 * triangle_count)
+        corners, list_failed = self.read_span(list_start, 3 * triangle_count, READ_TRIANGLES, result)
         if list_failed:
             result.status |= STATUS_INDEX_ERROR
             result.status_unknown |= STATUS_RANGE_ERROR
 
         # vertex-index list and records
         index_start = (self.state.vi_base & ~3) + 4 * descriptor.vertex_offset
-        entries, index_failed = self.read_span(index_start, 4 * vertex_count)
+        entries, index_failed = self.read_span(index_start, 4 * vertex_count, READ_INDICES, result)
         vertex_failed = index_failed
         records = [0] * vertex_count
-        if not index_failed:
+
+        # After a failed vertex-index read the entries are unknown, so each local index may make one
+        # record read at any address.
+        if index_failed:
+            result.free_record_reads += vertex_count
+        else:
             vertex_indices = struct.unpack(f"<{vertex_count}I", entries)
-            records, record_failed = self.read_records(vertex_indices)
+            records, record_failed = self.read_records(vertex_indices, result)
             vertex_failed |= record_failed
         if vertex_failed:
             result.status |= STATUS_VERTEX_ERROR

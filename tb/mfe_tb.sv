@@ -7,6 +7,7 @@ module mfe_tb;
   localparam int MAX_ITEMS = 4096;
   localparam int MAX_PAIRS = 16384;
   localparam int MAX_ERROR_LINES = 4096;
+  localparam int MAX_READ_KEYS = 8192;
   localparam int MEMORY_LINES = 16384;
   localparam int QUEUE_DEPTH = 128;
   localparam int READ_LATENCY = 24;
@@ -177,6 +178,16 @@ module mfe_tb;
   logic [31:0] item_pairs [0:MAX_ITEMS-1];
   int pairs_before_item [0:MAX_ITEMS];
   int item_of_pair [0:MAX_PAIRS-1];
+
+  // EXPECTED READS
+  // A key is the read kind (0 descriptor, 1 triangle list, 2 vertex-index list, 3 vertex records) and the address.
+  logic [75:0] read_list [0:MAX_READ_KEYS-1];
+  int read_key_total = 0;
+  int free_record_reads = 0;
+  int reads_fewest [logic [43:0]];
+  int reads_most [logic [43:0]];
+  int reads_seen [logic [43:0]];
+  int record_reads_unlisted = 0;
 
   // STATE REGISTER SHADOW
   logic [31:0] shadow [0:STATE_REGISTERS-1];
@@ -351,14 +362,17 @@ module mfe_tb;
     require_file({base, "info.hex"});
     for (int i = 0; i < 16; i++) info[i] = 32'hFFFF_FFFF;
     $readmemh({base, "info.hex"}, info);
-    if (info[6] == 32'hFFFF_FFFF) fail({base, "info.hex holds fewer than seven words"});
+    if (info[8] == 32'hFFFF_FFFF) fail({base, "info.hex holds fewer than nine words"});
     write_total = int'(info[0]);
     item_total = int'(info[1]);
     pair_total = int'(info[2]);
     window_tag = info[3][19:0];
     error_total = int'(info[4]);
     ctrl_value = info[5];
-    if (write_total > MAX_WRITES || item_total > MAX_ITEMS || pair_total > MAX_PAIRS || error_total > MAX_ERROR_LINES)
+    read_key_total = int'(info[7]);
+    free_record_reads = int'(info[8]);
+    if (write_total > MAX_WRITES || item_total > MAX_ITEMS || pair_total > MAX_PAIRS || error_total > MAX_ERROR_LINES
+        || read_key_total > MAX_READ_KEYS)
       fail($sformatf("case %s is larger than the bench's arrays", name));
     if (item_total == 0 || pair_total == 0) fail($sformatf("case %s has no work items or no pairs", name));
 
@@ -396,6 +410,22 @@ module mfe_tb;
         if (error_list[i] >= MEMORY_LINES) fail({base, "err.hex is shorter than info.hex says"});
         else error_line[error_list[i]] = 1'b1;
       end
+    end
+
+    // read_list.hex: kind, address, fewest and most reads, added up over the work items
+    reads_fewest.delete();
+    reads_most.delete();
+    for (int i = 0; i < MAX_READ_KEYS; i++) read_list[i] = '1;
+    require_file({base, "read_list.hex"});
+    $readmemh({base, "read_list.hex"}, read_list);
+    if (read_key_total > 0 && read_list[read_key_total - 1] == '1) fail({base, "read_list.hex is shorter than info.hex says"});
+    if (read_key_total < MAX_READ_KEYS && read_list[read_key_total] != '1) fail({base, "read_list.hex is longer than info.hex says"});
+    for (int i = 0; i < read_key_total; i++) begin
+      logic [43:0] key;
+      key = read_list[i][75:32];
+      if (reads_most.exists(key)) fail($sformatf("%sread_list.hex lists kind %0d at %010h twice", base, key[43:40], key[39:0]));
+      reads_fewest[key] = int'(read_list[i][31:16]);
+      reads_most[key] = int'(read_list[i][15:0]);
     end
 
     // status.hex is optional: MESHLETS, CULLED, PAIRS, ERRORS, STATUS and the STATUS bits that the model knows
@@ -760,6 +790,42 @@ module mfe_tb;
     read_count[id] = read_count[id] + 1;
     reads_accepted = reads_accepted + 1;
     progress_cycle = cycle;
+    tally_read(id, axi_araddr);
+  endtask
+
+  // READ LIST
+  // Every read must be on the reference model's list, no more often than it allows. A vertex-record read that
+  // is not on it counts against the reads that a failed vertex-index read leaves free.
+  task automatic tally_read(input int id, input logic [39:0] address);
+    logic [43:0] key;
+    int seen;
+    int most;
+    key = {id >= 32 ? 4'd3 : 4'(id), address};
+    seen = reads_seen.exists(key) ? reads_seen[key] + 1 : 1;
+    reads_seen[key] = seen;
+    most = reads_most.exists(key) ? reads_most[key] : 0;
+    if (seen <= most) return;
+    if (id >= 32 && record_reads_unlisted < free_record_reads) begin
+      record_reads_unlisted++;
+      return;
+    end
+    if (most == 0) fail($sformatf("a read on ID %0d at %010h that the reference model does not make", id, address));
+    else fail($sformatf("read %0d on ID %0d at %010h, where the reference model allows %0d", seen, id, address, most));
+  endtask
+
+  task automatic check_reads(input string what);
+    int missing;
+    int seen;
+    missing = 0;
+    foreach (reads_fewest[key]) begin
+      seen = reads_seen.exists(key) ? reads_seen[key] : 0;
+      if (seen < reads_fewest[key]) begin
+        if (missing < 8)
+          note($sformatf("  kind %0d at %010h read %0d times, at least %0d expected", key[43:40], key[39:0], seen, reads_fewest[key]));
+        missing++;
+      end
+    end
+    if (missing > 0) fail($sformatf("%s: %0d addresses of the reference model's read list were read too few times", what, missing));
   endtask
 
   task automatic present_beat();
@@ -810,6 +876,8 @@ module mfe_tb;
     stray_id = -1;
     stray_beats = 0;
     ar_held = 1'b0;
+    reads_seen.delete();
+    record_reads_unlisted = 0;
     descriptor_error_beats = 0;
     list_error_beats = 0;
     vertex_error_beats = 0;
@@ -1080,6 +1148,7 @@ module mfe_tb;
     logic [31:0] status;
     wait_done();
     if (outstanding_reads() != 0) fail($sformatf("%0d reads still outstanding after the last pair", outstanding_reads()));
+    check_reads(what);
     check_status(what, status);
     check_counters(what);
   endtask
