@@ -417,6 +417,45 @@ proc chain_next {net} {
     return ""
 }
 
+proc centre_of {insts} {
+    set sum_x 0
+    set sum_y 0
+    foreach inst $insts {
+        lassign [$inst getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    return [list [expr {$sum_x / [llength $insts]}] [expr {$sum_y / [llength $insts]}]]
+}
+
+# Where a chain starts: the driver of its first flop's scan input, or that flop where the port drives it directly.
+proc chain_head_point {block chain first} {
+    set net [[$first findITerm SI] getNet]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [[$iterm getInst] getLocation]
+        }
+    }
+    return [$first getLocation]
+}
+
+# LONG STEPS
+# A step that stays long after the reordering is driven by a buffer beside its source flop, so that the long wire
+# neither loads the flop's functional net nor leaves the scan input with a slow edge.
+set step_limit 20.0
+set step_buffer BUFx2_ASAP7_75t_R
+set step_buffers 0
+set step_lengths {}
+proc buffer_step {block source flop index} {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::step_buffer] scan_step_buffer_$index]
+    set net [odb::dbNet_create $block scan_step_$index]
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation {*}[$flop getLocation]
+    $buffer setPlacementStatus PLACED
+    return $net
+}
+
 set chain_count [llength [lsearch -all [lmap bterm [$block getBTerms] {$bterm getName}] {scan_in*}]]
 set chain_file [open $results/7_scan_chains.txt w]
 puts $chain_file "# chain clock length, then one flop a line from scan_in to scan_out, ordered by clock leaf"
@@ -458,27 +497,63 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         dict lappend leaves [$leaf getName] [list $position $inst]
         incr position
     }
-    set groups {}
-    dict for {leaf flops} $leaves {
-        set sum 0.0
-        foreach flop $flops {
-            set sum [expr {$sum + [lindex $flop 0]}]
-        }
-        lappend groups [list [expr {$sum / [llength $flops]}] [lmap flop $flops {lindex $flop 1}]]
-    }
+    # Leaves are walked from the chain's head to the nearest leaf not yet taken, and the flops of a leaf from the
+    # previous flop to the nearest one left, so that no step jumps across the block.
+    lassign [chain_head_point $block $chain $first] at_x at_y
     set order {}
-    foreach group [lsort -real -index 0 $groups] {
-        lappend order {*}[lindex $group 1]
+    set remaining [dict keys $leaves]
+    while {[llength $remaining]} {
+        set best ""
+        set best_distance 0
+        foreach leaf $remaining {
+            set flops [lmap flop [dict get $leaves $leaf] {lindex $flop 1}]
+            lassign [centre_of $flops] x y
+            set distance [expr {abs($x - $at_x) + abs($y - $at_y)}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best $leaf
+                set best_distance $distance
+            }
+        }
+        set remaining [lsearch -all -inline -not -exact $remaining $best]
+        set flops [lmap flop [dict get $leaves $best] {lindex $flop 1}]
+        while {[llength $flops]} {
+            set nearest 0
+            set nearest_distance 0
+            for {set k 0} {$k < [llength $flops]} {incr k} {
+                lassign [[lindex $flops $k] getLocation] x y
+                set distance [expr {abs($x - $at_x) + abs($y - $at_y)}]
+                if {$k == 0 || $distance < $nearest_distance} {
+                    set nearest $k
+                    set nearest_distance $distance
+                }
+            }
+            set inst [lindex $flops $nearest]
+            lappend order $inst
+            lassign [$inst getLocation] at_x at_y
+            set flops [lreplace $flops $nearest $nearest]
+        }
     }
     set steps_after [expr {$steps_after + [dict size $leaves]}]
     set clock [lindex [branch_of [[[lindex $order 0] findITerm CLK] getNet]] 1]
     puts $chain_file "chain $chain $clock [llength $order]"
     set previous $head
+    set previous_inst ""
     foreach inst $order {
         set scan_input [$inst findITerm SI]
         $scan_input disconnect
+        if {$previous_inst ne ""} {
+            lassign [$previous_inst getLocation] from_x from_y
+            lassign [$inst getLocation] to_x to_y
+            set length [expr {double(abs($to_x - $from_x) + abs($to_y - $from_y)) / $dbu}]
+            lappend step_lengths $length
+            if {$length > $step_limit} {
+                set previous [buffer_step $block $previous $previous_inst $step_buffers]
+                incr step_buffers
+            }
+        }
         $scan_input connect $previous
         set previous [[$inst findITerm QN] getNet]
+        set previous_inst $inst
         puts $chain_file [string map {\\ {}} [$inst getName]]
     }
     set gate_input [$port_gate findITerm A]
@@ -508,13 +583,17 @@ while {$again} {
         set again 1
     }
 }
+set step_lengths [lsort -real $step_lengths]
+puts [format "CTS scan steps %d, median %.1f um, longest %.1f um, %d over %.0f um on a buffer of their own" \
+    [llength $step_lengths] [lindex $step_lengths [expr {[llength $step_lengths] / 2}]] [lindex $step_lengths end] \
+    $step_buffers $step_limit]
 puts "CTS chains reordered by leaf: $total flops, changes of leaf along the chains $steps_before before and $steps_after after; $removed unloaded buffers removed"
 
 # REPAIR OF THE NEW STEPS
-# A step from QN to SI can be long after the reordering: in run 4, 326 pins were over the kit's 320 ps of slew at
-# sign-off, most of them SI pins. Slew and capacitance are repaired before timing.
+# A step from QN to SI can be long after the reordering: in run 5, 112 SI pins were over the kit's 320 ps of slew
+# at sign-off. Slew and capacitance are repaired before timing, with a fifth in hand for the routed wires.
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 detailed_placement
 
 # PORT BUDGETS ON THE TREE
@@ -534,9 +613,10 @@ report_tns -max
 
 # TIMING REPAIR
 # Setup and hold are repaired at both corners. In the first run, setup lost 60 ps from these estimates to the global
-# route's wires, so setup is repaired with a margin of 30 ps here. The hold margin of 5 ps covers the difference
-# between estimated and extracted wires; a step from QN to SI on one leaf has about 28 ps of clock to output at the
-# fast corner against at most 12 ps of hold and 8 ps of uncertainty, and a margin of 10 ps put buffers on most of them.
+# route's wires, so setup is repaired with a margin of 30 ps here. A step from QN to SI on one leaf has about 8 ps
+# more than it needs at the fast corner, and a margin of 10 ps put buffers on most of them, so the hold margin is
+# 5 ps. What the routes take beyond it (run 5: -9.3 ps on the global route) is repaired on the global route and in
+# the ECO.
 set buffers_before [llength [$block getInsts]]
 repair_timing -setup -skip_pin_swap -setup_margin 30
 repair_timing -hold -hold_margin 5

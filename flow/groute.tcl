@@ -38,12 +38,15 @@ set_dont_use $dont_use
 
 # GLOBAL ROUTE
 # Signals use M2 to M7 and clocks M4 to M7. M1 carries only the cell pins and rails, and M8 and M9 the power.
-# With 30% of M2 and M3 reserved, the global route used 41% of M2 and 52% of M3 but under 10% of M6 and M7, and
-# the first detailed route left 39,421 markers after its first pass. Half of M2 and M3 is reserved for the pin
-# access, so that longer nets climb, and 20% above.
+# In run 5, with half of M2 and M3 and a fifth of M4 to M7 reserved, the global route used 46.5% of M2 and 58.8% of
+# M3 but 13.3% of M6 and 15.2% of M7, the crossbars' long nets ran on the finest layers, and the detailed route
+# took 2 h 32 min from 35,527 first-pass markers. M2 and M3 now keep more room for pin access and M4 for the macro
+# pins, so that long nets climb to M5 to M7, where little is reserved.
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M3 0.50
-set_global_routing_layer_adjustment M4-M7 0.20
+set_global_routing_layer_adjustment M2 0.65
+set_global_routing_layer_adjustment M3 0.60
+set_global_routing_layer_adjustment M4 0.35
+set_global_routing_layer_adjustment M5-M7 0.10
 set start [clock seconds]
 global_route -congestion_iterations 100 -congestion_report_file $reports/route_congestion.rpt -verbose
 puts "ROUTE global route took [expr {[clock seconds] - $start}] s"
@@ -69,9 +72,21 @@ report_checks -path_delay max -scenes slow -format full_clock_expanded -fields {
     > $reports/route_groute_setup_before_repair.txt
 set cells_before [llength [$block getInsts]]
 set start [clock seconds]
-repair_timing -setup -skip_pin_swap -setup_margin 10
-repair_timing -hold -hold_margin 5
 global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -skip_pin_swap -setup_margin 10
+repair_timing -hold -hold_margin 6
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/route_congestion_incremental.rpt
+
+# The first round's slack is its own estimate of the new buffers' wires. Once legalised and routed they cost more:
+# in run 5 hold at the fast corner only went from -9.3 ps to -4.4 ps, and in run 6 setup at the slow corner came
+# back from +10.1 ps to -29.1 ps. Both are repaired once more on the incremental route.
+estimate_parasitics -global_routing
+report_scenes "after the first repair"
+global_route -start_incremental
+repair_timing -setup -skip_pin_swap -setup_margin 10
+repair_timing -hold -hold_margin 6
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion_incremental.rpt
 puts "ROUTE repair on the global route added [expr {[llength [$block getInsts]] - $cells_before}] cells in [expr {[clock seconds] - $start}] s"
