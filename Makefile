@@ -108,14 +108,43 @@ unit-cells:
 	python3 flow/unit_cells.py build/unit_cells/unit_stat.txt runs/unit_cells.txt
 
 # HAND-OFF VIEWS
-# Each corner's views are written in a session of their own, so that the fast model carries only fast timing.
+# Each corner's views are written in a session of their own, so that the fast model carries only fast timing. The
+# constraints of each mode and corner are written with plain numbers from the source SDC on the final design, then
+# read in a fresh sta session on the hand-off netlist and parasitics, which must give the same slack at every port.
+# The read-back of the views runs last, and the committed bad case breaks the LEF and the FF Liberty, on which it must
+# fail.
 VIEWS := build/views
+VIEWS_BAD := build/views_bad
+STA ?= sta
+PYTHON_EXE ?= python3
 VIEW_INPUTS = $(BUILD)/9_final.odb $(BUILD)/9_final.gds $(BUILD)/pin_order.txt $(SDC_FUNC) $(SDC_SHIFT) flow/views.tcl
+VIEW_SDC_INPUTS = $(BUILD)/9_final.odb $(VIEWS)/mfe.v $(SDC_FUNC) $(SDC_SHIFT) flow/views_sdc.tcl
+# view_sdc CORNER, MODE
+view_sdc = VIEWS_DIR=$(VIEWS) VIEW_CORNER=$(1) VIEW_MODE=$(2) VIEW_SDC_STEP=write $(OPENROAD_RUN) flow/views_sdc.tcl \
+	&& VIEWS_DIR=$(VIEWS) VIEW_CORNER=$(1) VIEW_MODE=$(2) VIEW_SDC_STEP=check $(STA) -no_init -exit flow/views_sdc.tcl
 
-.PHONY: views
+.PHONY: views views-check views-check-bad
 views: finish
 	$(call stage,views_ss,$(VIEW_INPUTS),$(VIEWS)/mfe_ss.lib,VIEWS_DIR=$(VIEWS) VIEW_CORNER=ss $(OPENROAD_RUN) flow/views.tcl)
 	$(call stage,views_ff,$(VIEW_INPUTS),$(VIEWS)/mfe_ff.lib,VIEWS_DIR=$(VIEWS) VIEW_CORNER=ff $(OPENROAD_RUN) flow/views.tcl)
+	$(call stage,views_sdc_ss,$(VIEW_SDC_INPUTS) $(VIEWS)/mfe_ss.spef,$(VIEWS)/mfe_shift_ss.sdc,( $(call view_sdc,ss,func) && $(call view_sdc,ss,shift) ))
+	$(call stage,views_sdc_ff,$(VIEW_SDC_INPUTS) $(VIEWS)/mfe_ff.spef,$(VIEWS)/mfe_shift_ff.sdc,( $(call view_sdc,ff,func) && $(call view_sdc,ff,shift) ))
+	$(MAKE) --no-print-directory views-check views-check-bad
+
+views-check:
+	$(PYTHON_EXE) flow/views_check.py $(VIEWS)
+
+views-check-bad:
+	@mkdir -p $(LOGS)
+	rm -rf $(VIEWS_BAD)
+	$(PYTHON_EXE) tests/cases/views/broken_views.py $(VIEWS) $(VIEWS_BAD)
+	@if $(PYTHON_EXE) flow/views_check.py $(VIEWS_BAD) > $(LOGS)/views_check_bad.log 2>&1; then \
+		echo "views_check passed the bad case in $(VIEWS_BAD)"; exit 1; \
+	fi
+	@grep -E '^VIEWS FAIL' $(LOGS)/views_check_bad.log
+	@grep -q '^VIEWS FAIL lef: pin tri_valid is at' $(LOGS)/views_check_bad.log
+	@grep -q '^VIEWS FAIL lib ff: netlist port wi_valid is missing' $(LOGS)/views_check_bad.log
+	@echo "views_check failed on the bad case, as it must"
 
 # SCAN SHIFT SIMULATION
 # Every chain of the final netlist is flushed in Icarus. The committed bad case takes one flop out of chain 3, and the

@@ -1,85 +1,343 @@
 Integration notes
 =================
 
-These notes are for the GPU top-level owner who places the twelve instances
-of Groton-MFE, one in each graphics processing cluster. The ports and
-registers are specified in the interface note, and the block's structure in
-the design specification.
+These notes are for the GPU top-level owner, who places twelve instances of
+Groton-MFE, one in each graphics processing cluster, between the cluster's L1
+on the west and primitive setup on the east. The ports and registers are
+specified in the interface note, and the block's structure in the design
+specification.
+
+The block is not signed off. Figures marked *run 5* come from run 5, the
+first full sign-off run (run record *Third route and full sign-off*), and
+those marked *run 4* from the run record *Second clock tree and route*. The
+final run's views and sign-off replace them.
 
 Views
 -----
 
-``make views`` writes the hand-off views under ``build/views/``:
+``make views`` writes the hand-off views into ``build/views/`` from the final
+database, then reads every one of them back and fails on any difference.
 
 .. list-table::
    :header-rows: 1
+   :widths: 16 30 54
 
    * - View
      - File
+     - Contents
    * - Layout
      - ``mfe.gds``
+     - The final layout with the standard cells merged in. The SRAM and
+       register-file macros are empty cells of their own names, because the
+       kit has no layout for them.
    * - Abstract
-     - ``mfe.lef`` (pins on M4 and M6, supply pins on M9, obstructions on M1
-       to M9)
+     - ``mfe.lef``
+     - One block macro of 170.100 x 227.352 um, signal pins on M4 and M6,
+       supply pins on M9, and obstructions over the whole block on M1 to M9
    * - Netlist
-     - ``mfe.v`` (the final netlist, with scan)
+     - ``mfe.v``
+     - The final netlist with scan, without taps and fill
    * - Timing models
-     - ``mfe_ss.lib`` and ``mfe_ff.lib``, each written in a session with one
-       corner loaded
+     - ``mfe_ss.lib``, ``mfe_ff.lib``
+     - Functional mode at SS (0.63 V, 100 C) and FF (0.77 V, 0 C), each
+       written in a session that loaded only its corner
    * - Parasitics
-     - ``mfe_ss.spef`` and ``mfe_ff.spef``
+     - ``mfe_ss.spef``, ``mfe_ff.spef``
+     - Extracted from the final layout. The kit has one set of extraction
+       rules, so the two files are equal.
    * - Constraints
-     - ``mfe.func.sdc`` and ``mfe.shift.sdc``
+     - ``mfe_func_ss.sdc``, ``mfe_func_ff.sdc``, ``mfe_shift_ss.sdc``,
+       ``mfe_shift_ff.sdc``
+     - Each mode at each corner, with every port budget as a plain number
    * - Pin order
-     - ``mfe.pins`` (edge, layer and position of every pin, in order)
+     - ``mfe.pins``
+     - Edge, layer and centre of every signal pin, in order along each edge
 
-Figures that rest on the SRAM and register-file views are estimates, because
-those views are typical only. They carry a 10% derate in every corner.
+The views are read in three ways:
 
-Placement and pins
-------------------
+- At the top with the abstract, read ``mfe.lef`` and the corner's Liberty.
+  The Liberty was written without the SDC's port driver (BUFx4_ASAP7_75t_R),
+  because the timing model would otherwise count that driver's delay into
+  every arc. The top times its own driver of each pin.
+- For flat timing at the top, read ``mfe.v`` once and ``mfe_ss.spef`` or
+  ``mfe_ff.spef`` for each instance with ``read_spef -path``.
+- For the block alone, read the kit's cell Liberty of the corner with the
+  two macro views, ``mfe.v``, the corner's SPEF and one of the four SDCs, in
+  one session for each mode and corner. ``make views`` does exactly this in a
+  fresh ``sta`` session, and requires the setup and hold slack at every port
+  to equal that of our source constraints to within 0.01 ps.
 
-The block is one flat macro, 4:3 and taller than wide. The L1 must sit to its
-west, and primitive setup to its east. APB, clocks, resets and scan enter at
-the north edge. The pins of each bus are contiguous and in bit order, so the
-cluster can route them as a bundle. The block uses M1 to M7 for signals, so
-the top may route over it only on M8 and M9, where the block's own power
-straps run.
+Pins
+----
 
-Clocks and resets
------------------
+Every signal pin is a stub 0.240 um long, on M4 (0.024 um wide) or M6
+(0.032 um wide), and the layers alternate along each edge. West and east pins
+touch the die edge. North pins lie one track below the top track of their
+layer, under an M5 or M7 track, so that they are reached from above. Each bus
+is contiguous and runs from its high bit, so the cluster can route it as a
+bundle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 50 10 14 16
+
+   * - Edge
+     - Order
+     - Pins
+     - Pitch
+     - Direction
+   * - West
+     - ``wi_valid``, ``wi_ready``, ``wi_data``, the AR channel, then
+       ``axi_rvalid``, ``axi_rready``, ``axi_rlast``, ``axi_rid``,
+       ``axi_rresp``, ``axi_rdata``
+     - 650
+     - 0.334 um
+     - north to south
+   * - East
+     - ``tri_valid``, ``tri_ready``, ``tri_tag``, ``tri_data``
+     - 426
+     - 0.510 um
+     - north to south
+   * - North
+     - ``scan_in``, ``scan_en``, ``rst_n``, ``clk``, ``pclk``,
+       ``preset_n``, the APB controls, ``apb_paddr``, ``apb_pwdata``,
+       ``apb_prdata``, ``scan_out``
+     - 102
+     - 1.570 um
+     - west to east
+
+Each line of ``mfe.pins`` holds the edge, the layer, the centre in um and the
+port, in this order. The positions are read back from the final layout, and
+``make views`` checks them against the floorplan's plan, the LEF and the pin
+shapes of the GDS.
+
+Clocks
+------
 
 ``clk`` (941 ps) and ``pclk`` (10 ns) are unrelated, and the block expects no
-phase relation between them. The top must balance ``clk`` to the block's pin
-so that the port budgets of the limits hold against the mean clock arrival
-inside the block, which the timing models report.
+phase relation between them. The top must balance ``clk`` so that the block's
+port registers are clocked together with the registers at the other end of
+each link, because the port budgets assume it.
 
-``rst_n`` and ``preset_n`` are asynchronous inputs. Each is synchronised
-inside the block for assertion and release, so the ports close and open only
-at clock edges. Each must be held low for at least 40 ns. ``rst_n`` must also
-reset the L1's read port of the same cluster, because the block forgets every
-outstanding read in a main reset and a late beat would be taken for a new
-read. Task dispatch and primitive setup need not be reset with the block:
-work items and pairs in flight at a main reset are discarded, and the block
-accepts nothing until ``CTRL.ENABLE`` is written again.
+The insertion delay runs from the clock pin to the registers. The Liberty
+views give it as the clock pin's minimum and maximum clock-tree path, without
+a driver on the pin. Each SDC states the mean arrival at the registers with
+BUFx4_ASAP7_75t_R driving the pin, and the late and early arrival at the
+register nearest that mean. The port registers are held within 30 ps of the
+mean, as the specification requires.
 
-Power
------
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
 
-The supply pins are VDD and VSS straps on M9, 1.6 um wide and running
-north to south, with a strap of each net every 5.4 um. The block was checked
-for static IR drop with its own grid fed at its M9 pins. The requirement allows 3% per rail
-in all, and the block's own share is what it measures here. The top's grid
-and bumps add their drop on top of it.
+   * - Figure
+     - SS
+     - FF
+     - Source
+   * - ``clk``, mean arrival at the registers
+     - 469.6 ps
+     - not recorded
+     - run 4, after the tree
+   * - ``clk``, spread of the register arrivals
+     - 392 to 525 ps
+     - not recorded
+     - run 4, after the tree
+   * - ``pclk``, mean arrival at the registers
+     - 112.4 ps
+     - not recorded
+     - run 4, after the tree
+   * - Port registers off the mean
+     - 26.0 ps at most
+     - not recorded
+     - run 5, after the tree
+
+Run 5's tree came out as run 4's, and neither record gives a figure at FF or
+on the routed tree. Those come from the final views.
+
+Port budgets
+------------
+
+A budget is the time that the outside may take, counted from the mean clock
+arrival at the block's registers, which the port registers follow to within
+30 ps. An input may arrive up to its budget
+after that arrival, and an output is captured no earlier than its budget
+before the next one. Every minimum is 0, so an input must hold until the mean
+arrival, and an output changes no earlier than it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 13 27
+
+   * - Interface
+     - Inputs and outputs
+     - Clock
+     - Budget in, out
+   * - Work items
+     - ``wi_valid``, ``wi_data``; ``wi_ready``
+     - ``clk``
+     - 380 ps, 380 ps
+   * - AXI read master
+     - ``axi_arready`` and the R channel; ``axi_rready`` and the AR channel
+     - ``clk``
+     - 470 ps, 420 ps
+   * - Triangles
+     - ``tri_ready``; ``tri_valid``, ``tri_data``, ``tri_tag``
+     - ``clk``
+     - 400 ps, 520 ps
+   * - APB
+     - ``apb_paddr``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``,
+       ``apb_pwdata``; ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
+     - ``pclk``
+     - 4 ns, 4 ns
+   * - Scan, functional mode
+     - ``scan_in[6:0]``; ``scan_out[6:0]``
+     - ``clk``
+     - 380 ps, 380 ps
+   * - Scan, functional mode
+     - ``scan_in[7]``; ``scan_out[7]``
+     - ``pclk``
+     - 4 ns, 4 ns
+   * - Shift mode
+     - every port, on the clock of its interface or chain
+     - both
+     - 4 ns, 4 ns
+   * - Resets
+     - ``rst_n``, ``preset_n``
+     - own clock
+     - at most 941 ps to the synchronisers, no hold
+
+The mean arrival moves with the corner, and with the mode too, since the
+timer clocks no register behind a clock gate whose test enable is held high
+in shift mode. We therefore write one SDC for each mode and corner, with the
+budgets already added to the arrival of that mode and corner. Each analysis
+view of an integration flow binds one constraint file to one mode and one
+corner, so four files cost the top-level owner nothing, and each is exact. A
+single file for each mode would be exact at one corner only, and wrong at the
+other by the difference between the corners' insertion delays, which is a
+large part of a 380 ps budget. Each file says in its port-budget section what
+the budgets count from, and gives the mean arrival and the reference
+register's late and early arrival of its corner. A -max delay is the budget
+plus the late arrival for an input, or the budget less it for an output, and
+a -min delay the same with the early arrival, because the timer takes the
+reference register's clock so.
+
+Resets
+------
+
+``rst_n`` and ``preset_n`` are asynchronous and active low. Each is
+synchronised inside the block for assertion and release, so the ports close
+and open only at clock edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 70
+
+   * - Reset
+     - Minimum low
+     - Must also reset
+   * - ``rst_n``
+     - 40 ns
+     - The read port of the cluster's L1. The block forgets every
+       outstanding read in a main reset, and a late beat would be taken for
+       a new read.
+   * - ``preset_n``
+     - 40 ns
+     - Nothing outside the block
+
+The 40 ns cover each synchroniser in its own domain and the copy of each
+reset in the other domain, four cycles of ``pclk``. Task dispatch and
+primitive setup need not be reset with the block. Work items and pairs in
+flight at a main reset are discarded, and the block accepts nothing until
+``CTRL.ENABLE`` is written again.
+
+Routing layers and power
+------------------------
+
+The block owns M1 to M7 over its whole area. Signals route on M2 to M7 and
+clocks on M4 to M7, and M1 carries the cell pins and rails. M8 (horizontal)
+and M9 (vertical) carry only the block's power grid, as straps 1.6 um wide
+with one of each net every 5.4 um. The LEF obstructs M1 to M9, so the top
+must not route over the block.
+
+The supply pins are the M9 straps of VDD and VSS, which run over the height of
+the core (31 of each net in run 5). The top's grid joins them on M9.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure, run 5
+     - VDD
+     - VSS
+     - Note
+   * - Static drop inside the block
+     - 2.76% (19.3 mV)
+     - 2.38% (16.7 mV)
+     - worst at the vertex banks
+   * - Share of the 3% for each rail
+     - 92%
+     - 79%
+     -
+   * - Left for the top's grid and bumps
+     - 0.24 points (1.7 mV)
+     - 0.62 points (4.3 mV)
+     -
+   * - Power on the sustained workload
+     - 99.8 mW
+     -
+     - typical corner
+
+The drop was measured with ideal supplies at every M9 pin shape, so the
+top's grid and bumps add their own drop to it. The requirement's 3% is for
+each rail from bump to cell, so the block's share in run 5 leaves the top
+very little. The power includes the specification's 4.0 mW for each
+fakeram7_64x256 and 2.5 mW for each vertex bank on top of their Liberty
+power.
 
 Test
 ----
 
 Full scan, with seven chains on ``clk`` and one on ``pclk``. ``scan_en`` high
 selects shift, at 100 MHz on both clocks. Clock gates are transparent while
-``scan_en`` is high. Synchroniser flops are not on any chain. The chains are
-stitched by location after placement and ordered again by clock leaf after
-the clock tree; ``build/mfe/7_scan_chains.txt`` lists each chain's flops from
-``scan_in`` to ``scan_out``. Every stage inverts, since the scan flops have
-only an inverted output. Each ``scan_out`` is gated by ``scan_en`` and is low
-in functional operation.
+``scan_en`` is high, and the synchroniser flops are on no chain. The scan
+flops have only an inverted output, so a chain of odd length inverts its
+data. Each ``scan_out`` is gated by ``scan_en`` and is low in functional
+operation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Chain
+     - Clock
+     - In
+     - Out
+     - Length, run 5
+   * - 0 to 6
+     - ``clk``
+     - ``scan_in[0]`` to ``[6]``
+     - ``scan_out[0]`` to ``[6]``
+     - 2930, 2930, 2930, 2931, 2930, 2930, 2931
+   * - 7
+     - ``pclk``
+     - ``scan_in[7]``
+     - ``scan_out[7]``
+     - 83
+
+The chains are stitched by location after placement and ordered again by
+clock leaf after the tree. ``build/mfe/7_scan_chains.txt`` lists each
+chain's flops from ``scan_in`` to ``scan_out``.
+
+Estimates and margins
+---------------------
+
+The SRAM and register-file views are typical only, and carry a 10% derate at
+every corner. Setup and hold of the paths through the macros, the power and
+the static drop rest on them and are estimates. The timing models' port arcs
+do not, since every port path ends or starts at a flip-flop.
+
+Flat timing at the top sees hold inside a block a few picoseconds worse than
+the block alone, so the block should leave the top a hold margin. Run 5 left
+none: hold missed by 8.5 ps at FF (19 endpoints) and 3.9 ps at TT (1
+endpoint) on scan steps inside the fill crossbar, and was met at SS. Until a
+run shows a margin, the top must time hold flat across every instance.

@@ -65,30 +65,43 @@ write_timing_model -library_name mfe_$corner -cell_name mfe $views/mfe_$corner.l
 report_worst_slack -max
 report_worst_slack -min
 
-# ABSTRACT, NETLIST, CONSTRAINTS AND PINS
-# These do not depend on the corner and are written with the slow one.
+# ABSTRACT, NETLIST AND PINS
+# These do not depend on the corner and are written with the slow one. The stand-alone constraints of each mode and
+# corner are written by flow/views_sdc.tcl.
 if {$corner eq "ss"} {
     write_abstract_lef -bloat_occupied_layers $views/mfe.lef
     write_verilog -remove_cells {TAPCELL* DECAP* FILLER*} $views/mfe.v
-    file copy -force $::env(SDC_FUNC) $views/mfe.func.sdc
-    file copy -force $::env(SDC_SHIFT) $views/mfe.shift.sdc
 
-    # The pin order is the floorplan's, and each position is read back from the final layout.
+    # The pin order is the floorplan's, and each position is read back from the final layout, which must still
+    # hold every pin where the floorplan put it.
     set order [open $results/pin_order.txt]
     set pins [open $views/mfe.pins w]
     set dbu [$block getDbUnitsPerMicron]
+    set moved {}
     foreach line [split [string trim [read $order]] \n] {
         if {[string match #* $line]} {
             puts $pins $line
             continue
         }
         lassign $line edge layer x y name
-        set box [lindex [[lindex [[$block findBTerm $name] getBPins] 0] getBoxes] 0]
-        puts $pins [format "%s %s %.3f %.3f %s" $edge [[$box getTechLayer] getName] \
-            [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] $name]
+        set bterm [$block findBTerm $name]
+        if {$bterm eq "NULL"} {
+            error "port $name of the pin order is not in the final design"
+        }
+        set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+        set final_layer [[$box getTechLayer] getName]
+        set final_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        set final_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        if {$final_layer ne $layer || abs($final_x - $x) > 0.0005 || abs($final_y - $y) > 0.0005} {
+            lappend moved $name
+        }
+        puts $pins [format "%s %s %.3f %.3f %s" $edge $final_layer $final_x $final_y $name]
     }
     close $order
     close $pins
+    if {[llength $moved]} {
+        error "[llength $moved] pins are not where the floorplan put them, first [lindex $moved 0]"
+    }
     file copy -force $results/9_final.gds $views/mfe.gds
 }
 puts "VIEWS $corner written to $views"
