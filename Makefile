@@ -88,7 +88,7 @@ ECO_REPAIR ?= 1
 ECO_RUN = ( EXTRACT_ODB=$(BUILD)/8_route.odb EXTRACT_SPEF=$(BUILD)/8_route.spef $(OPENROAD_RUN) flow/extract.tcl \
 	&& ECO_REPAIR=$(ECO_REPAIR) $(OPENROAD_RUN) flow/eco.tcl )
 eco: route
-	$(call stage,eco,$(BUILD)/8_route.odb $(SDC_FUNC) $(SDC_SHIFT) flow/setup.tcl flow/extract.tcl flow/eco.tcl,$(BUILD)/8_2_eco.odb,$(ECO_RUN))
+	$(call stage,eco,$(BUILD)/8_route.odb $(SDC_FUNC) $(SDC_SHIFT) flow/setup.tcl flow/extract.tcl flow/eco.tcl flow/port_registers.tcl,$(BUILD)/8_2_eco.odb,$(ECO_RUN))
 
 finish: eco
 	$(call stage,finish,$(BUILD)/8_2_eco.odb flow/setup.tcl flow/finish.tcl,$(BUILD)/9_final.gds,$(OPENROAD_RUN) flow/finish.tcl)

@@ -79,11 +79,78 @@ report_checks -path_delay max -scenes slow -format full_clock_expanded -fields {
 report_checks -path_delay min -scenes {fast typ fast_shift typ_shift} -format full_clock_expanded -fields {slew cap fanout} -digits 1 \
     > $reports/eco_hold_before.txt
 
+# PORT REGISTERS
+# Sign-off holds the registers on port paths within 30 ps of the mean clock arrival at every corner. The tree builder
+# can hang a register on a branch net instead of a leaf, a leaf buffer's delay early: after run 6's tree,
+# u_r_in.input_beat_q[310]_reg sat 37.4 ps ahead of the mean at SS, with every other port register within 21 ps.
+# A port register more than 20 ps early at SS gets a clock buffer of its own beside it.
+source [file dirname [info script]]/port_registers.tcl
+
+proc clock_root {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        if {[llength [$net getBTerms]]} {
+            return [[lindex [$net getBTerms] 0] getName]
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![regexp {^(BUF|ICG)} [[$driver getMaster] getName]]} {
+            return ""
+        }
+        set input [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
+        set net [[$driver findITerm $input] getNet]
+    }
+    return ""
+}
+
+proc port_register_offsets {block} {
+    set arrivals [dict create]
+    set sums [dict create]
+    set counts [dict create]
+    foreach inst [$block getInsts] {
+        if {![string match SDF* [[$inst getMaster] getName]]} continue
+        set clock [clock_root [[$inst findITerm CLK] getNet]]
+        set arrival [get_property [sta::find_pin "[$inst getName]/CLK"] arrival_max_rise]
+        dict set arrivals [$inst getName] [list $clock $arrival]
+        if {![dict exists $sums $clock]} {
+            dict set sums $clock 0.0
+        }
+        dict set sums $clock [expr {[dict get $sums $clock] + $arrival}]
+        dict incr counts $clock
+    }
+    set offsets [dict create]
+    foreach name [port_registers $block] {
+        if {![dict exists $arrivals $name]} continue
+        lassign [dict get $arrivals $name] clock arrival
+        dict set offsets $name [expr {$arrival - [dict get $sums $clock] / [dict get $counts $clock]}]
+    }
+    return $offsets
+}
+
+proc report_port_registers {block label} {
+    set offsets [port_register_offsets $block]
+    set sorted [lsort -real -stride 2 -index 1 $offsets]
+    puts [format "ECO %s: %d port registers at SS, from %.1f ps (%s) to %+.1f ps (%s) of their clock's mean" $label \
+        [dict size $offsets] [lindex $sorted 1] [string map {\\ {}} [lindex $sorted 0]] \
+        [lindex $sorted end] [string map {\\ {}} [lindex $sorted end-1]]]
+    return $offsets
+}
+
+set early_registers {}
+dict for {name offset} [report_port_registers $block "routed"] {
+    if {$offset < -20.0} {
+        lappend early_registers $name
+    }
+}
+
 # REPAIR
 # With a timing miss at either corner, or a slew or capacitance violation, the design is repaired on the extracted
 # parasitics. Only the new and changed cells may move in legalisation, and each net whose pins changed or moved
 # loses its wires and is routed again, globally and in detail; every other wire stays as it is.
-if {$::env(ECO_REPAIR) && ($worst < 0.0 || $electrical > 0)} {
+if {$::env(ECO_REPAIR) && ($worst < 0.0 || $electrical > 0 || [llength $early_registers])} {
     set before [dict create]
     foreach inst [$block getInsts] {
         dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
@@ -94,6 +161,21 @@ if {$::env(ECO_REPAIR) && ($worst < 0.0 || $electrical > 0)} {
         dict set net_pins [$net getName] [lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
     }
     global_route -start_incremental
+    foreach name $early_registers {
+        set register [$block findInst $name]
+        set clock_pin [$register findITerm CLK]
+        set branch [$clock_pin getNet]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "clock_port_[$register getId]"]
+        set leaf [odb::dbNet_create $block "clock_port_[$register getId]"]
+        $leaf setSigType CLOCK
+        $clock_pin disconnect
+        [$buffer findITerm A] connect $branch
+        [$buffer findITerm Y] connect $leaf
+        $clock_pin connect $leaf
+        $buffer setLocation {*}[$register getLocation]
+        $buffer setPlacementStatus PLACED
+        puts "ECO [string map {\\ {}} $name]: a clock buffer of its own on [$branch getName]"
+    }
     repair_design
     repair_timing -setup -skip_pin_swap -setup_margin 5
     repair_timing -hold -hold_margin 4
@@ -184,6 +266,7 @@ if {$::env(ECO_REPAIR) && ($worst < 0.0 || $electrical > 0)} {
         read_spef -corner $scene $results/8_2_eco.spef
     }
     report_scenes "after the ECO"
+    report_port_registers $block "after the ECO"
     puts "ECO after the ECO: [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}] slew and capacitance violations"
     report_checks -path_delay max -scenes slow -format full_clock_expanded -fields {slew cap fanout} -digits 1 \
         > $reports/eco_setup.txt
