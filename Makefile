@@ -30,7 +30,8 @@ OPENROAD_RUN = $(OPENROAD) -no_init -exit
 
 # FLOW STAGES
 # A stage runs again only when the content of one of its inputs or the settings change. Its stamp holds the hash
-# of both, and every stage lists the previous stage's output among its inputs.
+# of both, and every stage lists the previous stage's output among its inputs. Each run of a stage adds its wall time
+# and the peak memory of its largest process to stage_times.txt.
 # stage NAME, INPUTS, OUTPUT, COMMAND
 define stage
 	@mkdir -p $(STAMPS) $(LOGS)
@@ -40,7 +41,8 @@ define stage
 	else \
 		rm -f $(STAMPS)/$(1); \
 		echo "$(1): running, log in $(LOGS)/$(1).log"; \
-		if ! $(4) > $(LOGS)/$(1).log 2>&1; then tail -n 40 $(LOGS)/$(1).log; echo "$(1): FAILED"; exit 1; fi; \
+		if ! /usr/bin/time -f "$(1) %e s %M kB" -a -o $(LOGS)/stage_times.txt bash -c '$(4)' > $(LOGS)/$(1).log 2>&1; then \
+			tail -n 40 $(LOGS)/$(1).log; echo "$(1): FAILED"; exit 1; fi; \
 		echo "$$hash" > $(STAMPS)/$(1); \
 		grep -E '^(SYNTH|FLOORPLAN|MACRO|SCAN|PLACE|CTS|ROUTE|FINISH|VIEWS) ' $(LOGS)/$(1).log | head -n 20 || true; \
 	fi
@@ -273,17 +275,18 @@ check-vt-bad:
 	test $$status -ne 0 && grep -q "^FAIL check_vt: SLVT is" build/vt/heavy.log
 
 # FULL SIGN-OFF
-# Rebuilds every stage to GDS and the views, runs the sign-off command and then our own scripts on the final
-# design. Each failure is the next piece of work.
+# Rebuilds every stage to GDS and the views, then runs the sign-off command and our own scripts on the final design
+# side by side, our scripts with a log of their own. The command's figures go to runs/signoff.csv. Our scripts run
+# whatever its verdict, and the target fails if either does.
 .PHONY: signoff
-# The command's figures go to runs/signoff.csv. Our scripts run whatever its verdict, and the target fails if
-# either does.
 signoff: views
 	status=0; \
-	$(SIGNOFF) run signoff/mfe.toml --out build/signoff/mfe -j $(THREADS) --record || status=1; \
-	$(MAKE) --no-print-directory -k xcheck xcheck-netlist NETLIST=$(BUILD)/9_final.v latency \
+	( $(MAKE) --no-print-directory -k xcheck xcheck-netlist NETLIST=$(BUILD)/9_final.v latency \
 		latency-netlist NETLIST=$(BUILD)/9_final.v check-vt VT_ODB=$(BUILD)/9_final.odb scan-sim scan-sim-bad \
-		check-floorplan PLACED_ODB=$(BUILD)/9_final.odb || status=1; \
+		check-floorplan PLACED_ODB=$(BUILD)/9_final.odb > $(LOGS)/own_checks.log 2>&1 ) & own=$$!; \
+	$(SIGNOFF) run signoff/mfe.toml --out build/signoff/mfe -j $(THREADS) --record || status=1; \
+	wait $$own || { status=1; echo "own checks FAILED, see $(LOGS)/own_checks.log"; }; \
+	cat $(LOGS)/own_checks.log; \
 	exit $$status
 
 # CLEAN
