@@ -1,11 +1,10 @@
 source [file dirname [info script]]/setup.tcl
 
-# CORNERS AND MODES
-# Sign-off judges setup and hold at the slow, typical and fast corners, in functional and in shift mode, so the ECO
-# loads all six: the slow corner's Liberty comes from the setup, the fast and typical ones go beside it, and the
-# macros' typical views serve every corner.
-# The kit's fast and typical RVT libraries give XOR2, XNOR2 and HAxp5 timing groups that the slow one lacks, and
-# OpenSTA warns of each on every read.
+# CORNERS
+# Sign-off judges setup and hold at the slow, typical and fast corners, so the ECO loads all three: the slow corner's
+# Liberty comes from the setup, the fast and typical ones go beside it, and the macros' typical views serve every
+# corner. The kit's fast and typical RVT libraries give XOR2, XNOR2 and HAxp5 timing groups that the slow one lacks,
+# and OpenSTA warns of each on every read.
 suppress_message STA 1111
 foreach corner {FF TT} {
     foreach vt $vts {
@@ -25,26 +24,24 @@ foreach library [get_libs *] {
         }
     }
 }
-set scenes {}
-foreach mode {func shift} {
-    set_mode $mode
-    foreach corner {slow typ fast} {
-        set scene [expr {$mode eq "func" ? $corner : "${corner}_$mode"}]
-        define_scene $scene -mode $mode -liberty [dict get $corner_libraries $corner]
-        lappend scenes $scene
-    }
+set scenes {slow typ fast}
+foreach scene $scenes {
+    define_scene $scene -mode default -liberty [dict get $corner_libraries $scene]
 }
 
 read_db $results/8_route.odb
 set block [ord::get_db_block]
 
+# MODES
+# Both modes' SDCs cannot share a session: the second one's port delays clash with the reference pins of the first's
+# (a port keeps an input delay with a reference pin that OpenSTA cannot replace), and with only modes of their own the
+# functional scenes came out unconstrained. As in the earlier stages, the functional SDC is read with scan_en free,
+# so that the QN-to-SI steps of shift are timed for hold with the functional paths. Shift's setup at 10 ns is not at
+# risk.
 set ::clock_tree_built 1
-foreach {mode sdc} [list func $::env(SDC_FUNC) shift $::env(SDC_SHIFT)] {
-    set_mode $mode
-    read_constraints $sdc $mode
-    set_propagated_clock [all_clocks]
-}
-set_mode func
+read_constraints $::env(SDC_FUNC)
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set_dont_use $dont_use
@@ -76,7 +73,7 @@ set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_vi
 puts "ECO routed: $electrical slew and capacitance violations"
 report_checks -path_delay max -scenes slow -format full_clock_expanded -fields {slew cap fanout} -digits 1 \
     > $reports/eco_setup_before.txt
-report_checks -path_delay min -scenes {fast typ fast_shift typ_shift} -format full_clock_expanded -fields {slew cap fanout} -digits 1 \
+report_checks -path_delay min -scenes {fast typ} -format full_clock_expanded -fields {slew cap fanout} -digits 1 \
     > $reports/eco_hold_before.txt
 
 # PORT REGISTERS
@@ -270,7 +267,7 @@ if {$::env(ECO_REPAIR) && ($worst < 0.0 || $electrical > 0 || [llength $early_re
     puts "ECO after the ECO: [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}] slew and capacitance violations"
     report_checks -path_delay max -scenes slow -format full_clock_expanded -fields {slew cap fanout} -digits 1 \
         > $reports/eco_setup.txt
-    report_checks -path_delay min -scenes {fast typ fast_shift typ_shift} -format full_clock_expanded -fields {slew cap fanout} -digits 1 \
+    report_checks -path_delay min -scenes {fast typ} -format full_clock_expanded -fields {slew cap fanout} -digits 1 \
         > $reports/eco_hold.txt
 } else {
     puts "ECO no repair (ECO_REPAIR $::env(ECO_REPAIR))"
