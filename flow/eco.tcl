@@ -218,8 +218,9 @@ if {$::env(ECO_REPAIR) && ($worst < 0.0 || $electrical > 0 || [llength $early_re
     check_placement -verbose
     global_connect
     global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
-    # The detailed route can stop with DRT-1231, a pin without an access point, on nets that the repair did not touch.
-    # Those nets lose their wires too, and the route runs again, up to three times.
+    # The detailed route can stop with DRT-1231, a pin without an access point, on nets that the repair did not touch
+    # (run 6: the SE pin of u_index_pack.window_high[213]_reg, 27 minutes into the first pass). The nets of the named
+    # pins lose their wires too, and the route runs again, up to three times.
     for {set attempt 1} {1} {incr attempt} {
         set log $reports/eco_droute_$attempt.log
         set failed [catch {tee -file $log {detailed_route -output_drc $reports/eco_drc.rpt -verbose 1}} message]
@@ -231,18 +232,17 @@ if {$::env(ECO_REPAIR) && ($worst < 0.0 || $electrical > 0 || [llength $early_re
         }
         set named 0
         foreach line [split $text \n] {
-            if {![string match *DRT-1231* $line]} continue
-            foreach word [regexp -all -inline {[^\s,;:()]+} $line] {
-                foreach candidate [list $word [string trim $word .]] {
-                    set net [$block findNet $candidate]
-                    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-                    if {[$net getWire] ne "NULL"} {
-                        odb::dbWire_destroy [$net getWire]
-                    }
-                    dict set touched [$net getName] $net
-                    incr named
-                }
+            if {![regexp {DRT-1231\] Pin (\S+)/(\S+) does not have access point} $line -> inst_name pin_name]} continue
+            set inst [$block findInst $inst_name]
+            if {$inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL"} continue
+            set net [[$inst findITerm $pin_name] getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
             }
+            dict set touched [$net getName] $net
+            puts "ECO $inst_name/$pin_name has no access point: net [$net getName] loses its wires"
+            incr named
         }
         if {!$named} {
             error "ECO detailed route stopped with DRT-1231 on no net that the log names: $message"
