@@ -77,3 +77,15 @@ without the macros (4,984.8 um2).
      - 0
      - 0 router markers; sign-off DRC passes
      - ``third_route.rst``
+   * - 6
+     - 0a28a6e to a15b5cd
+     - detailed route; the ECO's route was running at the time of writing
+     - 81,568 (synthesis), 87,530 placed, 9,047 from the tree's repair, 843
+       from the repair on the global route
+     - 12,601.6
+     - +10.4 (global route, after repair); +20.2 (routed, extracted)
+     - 0
+     - +3.7 at FF after global route; -3.1 at FF routed, before the ECO
+     - 0
+     - 0 router markers after five passes, 2 h 13 min
+     - ``fourth_route.rst``

@@ -1,0 +1,220 @@
+Fourth route
+============
+
+Run 6 took the frozen RTL from synthesis to GDS on a new machine, with an
+empty ``build/``, through the stages of ``make``. It answers the findings of
+run 5's sign-off (``third_route.rst``). Figures are those printed by the
+stage scripts into ``build/mfe/logs`` and by the sign-off command into
+``build/signoff``.
+
+Register names and the comparison with the RTL
+----------------------------------------------
+
+Run 5's ``rtl`` check left 5 ``tri_tag`` outputs, 9 SRAM inputs and 4,877
+registers unproven, with 48 RTL and 38 netlist registers unpaired, and its
+worst setup path started at an unnamed flop (``_130433_``). Its
+``points.txt`` and the synthesis log gave two causes, both in synthesis:
+
+- ``opt_dff`` after flattening turned registers that only ever load a
+  constant (``tri_tag`` bits, ``axi_arsize[2]``'s output register) into tie
+  cells. The RTL's registers start at a random value, so the outputs
+  differed until the first load.
+- ``memory_dff`` absorbed address registers (``queue_head`` among them) into
+  the memories' read ports and left copies under generated names, which had
+  no partner in the RTL. The rest of the 4,877 followed from those.
+
+``flow/synth.tcl`` now runs the generic steps one by one, with ``-keepdc`` on
+every ``opt`` and ``wreduce``, ``memory -nordff`` and no state-machine
+recoding, and renames each flop with a ``_reg`` suffix before and after
+flattening. The netlist has 81,568 cells (run 5: 79,569) and 20,946 flops,
+every one of them named after its RTL register. Sign-off's ``rtl`` check on
+the synthesised netlist, in a database from the floorplan, then proved all of
+it:
+
+.. code-block:: text
+
+   FAIL  rtl          6 of 7 items passed, 126 s
+           fail pending/*: nothing fails under the pending row mfe:rtl: remove the row
+           note: compared only with scan_en = 0
+
+   ports: the same port bits as the RTL
+   outputs: 521 of 521 outputs proved equal to the RTL
+   registers: 20946 of 20946 registers' next states proved equal to the RTL
+   clocks: 20946 of 20946 registers' clocks and edges proved equal to the RTL
+   resets: 20946 of 20946 registers' resets and sets proved equal to the RTL
+   macros: 1682 of 1682 macro inputs proved equal to the RTL
+
+The ``mfe:rtl`` pending row was removed. No difference between the RTL and
+the netlist was found, so no RTL change was needed.
+
+Outline
+-------
+
+The floorplan used to size the core from the synthesised area at 46%. Since
+the outline is now fixed, the stage takes the core of 167.940 x 224.100 um
+as a number and stops if the die is not 170.100 x 227.352 um. Run 6's
+netlist fills it to 46.73%.
+
+Tie cells
+---------
+
+Run 5's one TIEHI drove 515 loads across the block, at 404 ps of slew.
+Global placement now first gives every tie load its own TIEHI or TIELO with
+``repair_tie_fanout``. Done at the floorplan, before the grid, the ties
+stopped the M4-M5 vias of bank 4's macro grid (``PSM-0069`` on VDD), so the
+split runs after the grid:
+
+.. code-block:: text
+
+   PLACE split: 1124 tie cells, largest fan-out 1, longest span 32.6 um
+   PLACE 1124 tie cells, largest fan-out 1, longest span 35.7 um
+
+Scan steps
+----------
+
+Run 5 had 112 SI pins over 320 ps of slew at SS and 19 hold misses at FF,
+all on QN-to-SI steps. The reordering grouped each chain's flops by clock
+leaf but joined the leaves in the order of their mean chain position, so
+that consecutive leaves could lie across the block. It now walks from the
+chain's head to the nearest leaf not yet taken, and inside a leaf from flop
+to nearest flop. A step still longer than 20 um gets a BUFx2 beside its
+source flop, and ``repair_design`` after the reordering keeps a fifth of the
+slew and capacitance limits in hand:
+
+.. code-block:: text
+
+   CTS scan steps 20924, median 1.7 um, longest 141.4 um, 141 over 20 um on a buffer of their own
+   CTS chains reordered by leaf: 20932 flops, changes of leaf along the chains 14988 before and 2852 after; 1876 unloaded buffers removed
+
+Layers and the global route
+---------------------------
+
+Run 5's global route used 46.5% of M2 and 58.8% of M3 but 13.3% of M6 and
+15.2% of M7, and its detailed route took 2 h 32 min from 35,527 first-pass
+markers. The reservations went from 50% on M2 and M3 and 20% above to 65%
+on M2, 60% on M3, 35% on M4 and 10% on M5 to M7. Usage is of the capacity
+left after the reservation, so the table also gives the demand against run
+5's capacity:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Run 5 usage
+     - Run 6 usage
+     - Run 6 demand on run 5's capacity
+   * - M2
+     - 46.5%
+     - 53.0%
+     - 37%
+   * - M3
+     - 58.8%
+     - 62.1%
+     - 50%
+   * - M4
+     - 31.7%
+     - 40.9%
+     - 33%
+   * - M5
+     - 39.0%
+     - 39.1%
+     - 44%
+   * - M6
+     - 13.3%
+     - 17.4%
+     - 20%
+   * - M7
+     - 15.2%
+     - 11.5%
+     - 13%
+
+The global route had no overflow on any layer, and demand moved from M2 and
+M3 to M5 and M6.
+
+Repair on the global route now runs inside the incremental route, and a
+second round follows once the first round's cells are legalised and routed.
+The first round's own estimate ended at +10.1 ps of setup, but the legalised
+and routed design read -29.1 ps. The second round took it back:
+
+.. code-block:: text
+
+   ROUTE slow after global route: setup WNS -32.3 ps, TNS -225.6 ps, hold WNS 5.3 ps, TNS 0.0 ps
+   ROUTE fast after global route: setup WNS 181.2 ps, TNS 0.0 ps, hold WNS -10.8 ps, TNS -61.0 ps
+   ROUTE slow after the first repair: setup WNS -29.1 ps, TNS -68.3 ps, hold WNS 11.4 ps, TNS 0.0 ps
+   ROUTE fast after the first repair: setup WNS 169.6 ps, TNS 0.0 ps, hold WNS -0.3 ps, TNS -0.6 ps
+   ROUTE repair on the global route added 843 cells in 527 s
+   ROUTE slow after repair: setup WNS 10.4 ps, TNS 0.0 ps, hold WNS 13.6 ps, TNS 0.0 ps
+   ROUTE fast after repair: setup WNS 190.7 ps, TNS 0.0 ps, hold WNS 3.7 ps, TNS 0.0 ps
+
+Setup into the packer's row register
+------------------------------------
+
+Run 5's six worst endpoints were ``u_index_pack.row_data`` bits, from an
+unnamed flop. With names, run 6's worst path before repair on the global
+route is the same one, from ``u_index_pack.queue_head[0]_reg`` to
+``u_index_pack.row_data[158]_reg`` (-32.3 ps). It has 16 cells, including a
+77-load buffer tree on the decoded queue head, and its capture clock, on the
+packer's gated row branch, arrives 69 ps before the launch clock on the
+ungated tree. After the two repair rounds on the global route no endpoint
+misses (+10.4 ps at SS), so the RTL and the packer's placement were left as
+they are.
+
+Detailed route
+--------------
+
+The router ended with no marker after five passes, in 7,965 s at eight
+threads (run 5: 9,133 s over eight passes), with a peak of 37.7 GB (run 5:
+38.2 GB). The first pass left 9% fewer markers than run 5's:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 32263.   (first pass, 33 min; run 5: 35,527)
+   [INFO DRT-0199]   Number of violations = 3957.    (48 min; run 5: 5,025)
+   [INFO DRT-0199]   Number of violations = 2602.    (29 min; run 5: 3,741)
+   [INFO DRT-0199]   Number of violations = 13.      (15 min)
+   [INFO DRT-0199]   Number of violations = 0.
+   ROUTE detailed route took 7965 s on 8 threads
+   ROUTE 0 router markers
+
+Both the first-pass markers and the route time fell, so the layer
+reservations stay. The gain is modest: the second pass still took 48
+minutes, as in run 5. Where its markers lie was not examined.
+
+ECO
+---
+
+Run 5's routed database was lost with its machine, so the ECO stage was
+first shown on run 6's own routed database, with the machine to itself. The
+routed SPEF comes from a session of its own (``flow/extract.tcl``), and the
+ECO reads it at the slow, typical and fast corners:
+
+.. code-block:: text
+
+   ECO slow routed: setup WNS 20.2 ps, TNS 0.0 ps, hold WNS 7.6 ps, TNS 0.0 ps
+   ECO typ routed: setup WNS 143.2 ps, TNS 0.0 ps, hold WNS 1.1 ps, TNS 0.0 ps
+   ECO fast routed: setup WNS 197.4 ps, TNS 0.0 ps, hold WNS -3.1 ps, TNS -23.3 ps
+   ECO routed: 0 slew and capacitance violations
+   ECO routed: 1161 port registers at SS, from -41.1 ps (u_r_in.input_beat_q[310]_reg) to +16.6 ps (u_cfg.response_data[29]_reg) of their clock's mean
+
+The tie split and the short, buffered scan steps left no slew or
+capacitance violation on the routed design (run 5: 97 in the ECO, 114 pins
+at sign-off). Hold at FF missed by 3.1 ps, on QN-to-SI steps.
+
+Three tries were needed to make the stage work:
+
+- The first loaded both modes' SDCs in one session, each mode with scenes of
+  its own. The functional scenes came out unconstrained (infinite slack),
+  and a test that read the SDCs one after the other stopped on the second
+  one's port delays, which clash with the reference pins of the first's. The
+  stage now reads the functional SDC with ``scan_en`` free, as the earlier
+  stages do, so that the shift steps are timed for hold with the functional
+  paths. It was stopped before its route.
+- The second buffered the clock pins of eleven port registers more than
+  20 ps early (``u_r_in.input_beat_q[310]_reg`` and ten ``tri_data`` bits),
+  repaired hold, and changed 103 cells and 199 nets. Its detailed route
+  stopped 27 minutes into the first pass, with 1,137 markers and 41.8 GB in
+  use, on ``[ERROR DRT-1231] Pin u_index_pack.window_high\[213\]_reg/SE does
+  not have access point``, a pin that the repair had not touched. The
+  retry looked for net names in the message, which names a pin, and gave
+  up.
+- The third takes the named pin's net, destroys its wires and routes again.

@@ -4,32 +4,34 @@ Groton-MFE is the meshlet fetch and culling front end of one graphics processing
 
 <img src="runs/route.png" width="300" alt="Final layout of run 5: the eight vertex banks in two columns at the center, the index SRAM in the north-east and the queue SRAM at the south edge">
 
-The block is **not signed off**. Run 5 is the first full `make signoff`: it rebuilt the design to GDS and the hand-off views and ran the whole sign-off (runs/third_route.rst). Its verdict was SIGNOFF FAIL only because five rows of `signoff/pending` had nothing left under them; what still fails, and stands in `signoff/pending`, is setup and hold by a few picoseconds, slew on 114 pins, and the comparison of the final netlist with the RTL. Run 5 had the ECO stage's repair off. The table gives each target of the requirements against what has been measured, with the commit or run of each figure.
+The block is **not signed off**. Run 6 rebuilt the design from synthesis on a new machine, with an empty `build/`, and answers each finding of run 5's sign-off ([runs/fourth_route.rst](runs/fourth_route.rst)): every register keeps its name through synthesis, so sign-off's comparison with the RTL now proves the whole netlist; each tie load has its own tie cell; scan steps are short or buffered; long nets move up from M2 and M3; and the ECO stage repairs the routed design. Its routed database met setup with 20.2 ps to spare and had no slew or capacitance violation, but missed hold at FF by 3.1 ps, and its ECO's detailed route, the last step before the final database, was still running when this table was written. The whole sign-off has not been run on run 6, so release 1.0 waits. Figures of run 5 stand where run 6 has none yet, and say so.
 
-| Target | Requirement | Measured | Commit | State |
+| Target | Requirement | Measured | Run or commit | State |
 |---|---|---|---|---|
-| Main clock, setup at SS, 5% OCV, 30 ps uncertainty | 941 ps | sign-off: -11.4 ps, 6 endpoints of 42,519 | run 5 (01d774d) | open |
-| Hold at SS, TT and FF, 8 ps uncertainty | no violation | sign-off: met at SS, -3.9 ps at TT (1 endpoint), -8.5 ps at FF (19 endpoints) | run 5 (01d774d) | open |
-| Clock-pin slew | at most 60 ps at the typical corner | 45.8 ps at SS after the clock tree; sign-off's clocks check passes | run 5 (01d774d) | met |
-| Port registers against the mean clock arrival | within 30 ps | 26.0 ps at SS after the clock tree; sign-off's clocks check passes | run 5 (01d774d) | met |
-| Sustained workload (40% culled) | at least 1.5 triangles a cycle | 1.616 (sign-off bench, run 5) | c308632 | met |
+| Main clock, setup at SS, 5% OCV, 30 ps uncertainty | 941 ps | +20.2 ps on run 6's routed database, before the ECO (extracted, our ECO stage); sign-off not run | run 6 (a15b5cd) | open until sign-off |
+| Hold at SS, TT and FF, 8 ps uncertainty | no violation | routed, before the ECO: +7.6 ps at SS, +1.1 ps at TT, -3.1 ps at FF (our ECO stage); the ECO repairs it | run 6 (a15b5cd) | open |
+| Clock-pin slew | at most 60 ps at the typical corner | 43.6 ps at SS after the clock tree | run 6 (a15b5cd) | met after the tree; sign-off not run |
+| Port registers against the mean clock arrival | within 30 ps | routed, at SS: -41.1 ps (one register) to +16.6 ps; the ECO buffers the eleven registers more than 20 ps early | run 6 (a15b5cd) | open |
+| Sustained workload (40% culled) | at least 1.5 triangles a cycle | 1.616 (sign-off bench on the RTL) | 636b4db | met |
 | Sequencer model on the workload | at least 1.6 | 1.855 (window of 3) | 46613b1 | met |
-| Fill latency, beat to bank | at most 4 cycles | 3 (RTL, and run 5's final netlist at the macro pins) | run 5 (01d774d) | met |
-| Pair latency, index read to output register | at most 8 cycles | 3 without conflicts, 8 at worst (six reads in one bank), RTL and run 5's final netlist | run 5 (01d774d) | met |
-| Outline | 4:3, taller than wide, 46% starting utilisation | core 167.9 x 224.1 um at 45.96% | fe601e7 | met |
-| SLVT share | at most 25% of cells | 0.67% on the final database (our check) | run 5 (01d774d) | met |
-| Planned size | about 48,000 placed cells | 85,531 at placement (run 5); 97,329 on run 4's routed database, taps and fill aside | run 5 (01d774d) | open (see runs/trial_synthesis.rst) |
-| Static IR drop | at most 3% per rail | 2.76% on VDD, 2.38% on VSS at 99.8 mW on the workload, worst at the vertex banks | run 5 (01d774d) | met |
-| Routing | no violations | 0 router markers after eight passes (2 h 32 min at 8 threads); sign-off routing, placement, grid and macros pass | run 5 (01d774d) | met |
-| DRC, LVS | clean | sign-off drc (83 of 414 windows, as the command draws them) and lvs pass | run 5 (01d774d) | met |
-| Slew, capacitance, port buffers | Liberty's limits, a buffer at each port | 114 pins over 320 ps at SS (112 scan SI pins, 2 port buffers on an overloaded tie net); every port has a buffer | run 5 (01d774d) | open |
-| Four-state run after reset | no control output unknown | passes on the RTL and on the final netlist, with scan_out gated by scan_en | run 5 (01d774d) | met |
-| Final netlist against the RTL | proved equal | sign-off rtl: 5 outputs, 9 SRAM inputs and 4,877 registers not shown equal; equiv against the synthesised netlist and gatesim pass | run 5 (01d774d) | open |
-| Scan shift through every chain | every chain flushes | 8 chains at their expected length and polarity on run 5's final netlist, with scan_out gated by scan_en | run 5 (01d774d) | met |
+| Fill latency, beat to bank | at most 4 cycles | 3 (RTL, and run 5's final netlist at the macro pins) | run 5 (01d774d) | met on run 5 |
+| Pair latency, index read to output register | at most 8 cycles | 3 without conflicts, 8 at worst (six reads in one bank), RTL and run 5's final netlist | run 5 (01d774d) | met on run 5 |
+| Outline | 4:3, taller than wide, 46% starting utilisation, fixed at RTL freeze | die 170.100 x 227.352 um (38,672.6 um2), core 167.940 x 224.100 um, filled to 46.73% by run 6's netlist | run 6 (a15b5cd) | met |
+| SLVT share | at most 25% of cells | 28 of 87,530 cells (0.03%) at placement | run 6 (a15b5cd) | met at placement |
+| Size | planned at about 48,000 placed cells, corrected to about 80,000 synthesised and 86,000 placed (design specification, Size) | 81,568 synthesised, 87,530 placed (run 6) | run 6 (a15b5cd) | estimate corrected |
+| Static IR drop | at most 3% per rail | 2.76% on VDD, 2.38% on VSS at 99.8 mW on the workload (run 5) | run 5 (01d774d) | met on run 5 |
+| Routing | no violations | 0 router markers after five passes (2 h 13 min at 8 threads, 37.7 GB) | run 6 (a15b5cd) | met before the ECO |
+| DRC, LVS | clean | sign-off drc and lvs passed on run 5 | run 5 (01d774d) | not run on run 6 |
+| Slew, capacitance, port buffers | Liberty's limits, a buffer at each port | 0 slew and capacitance violations on run 6's routed database (our ECO stage); every port has a buffer | run 6 (a15b5cd) | met before the ECO; sign-off not run |
+| Four-state run after reset | no control output unknown | passes on the RTL and on run 5's final netlist | run 5 (01d774d) | met on run 5 |
+| Final netlist against the RTL | proved equal | sign-off rtl on run 6's synthesised netlist: every output, register and macro input proved equal | run 6 (0a28a6e) | met on the synthesised netlist |
+| Scan shift through every chain | every chain flushes | 8 chains at their expected length and polarity on run 5's final netlist | run 5 (01d774d) | met on run 5 |
+
+What has not been run on run 6: the ECO's end, the finish stage, the hand-off views and their read-back, the sign-off command, and our own scripts on the final design.
 
 ## RTL freeze
 
-The RTL is frozen at commit 791e61d. At 46% starting utilisation and 4:3, taller than wide, it gives a core of 167.940 x 224.100 um (width x height) inside a die of 170.100 x 227.352 um, which is the outline from now on. The flat block's sign-off timing is its flat timing: there is no hierarchy of hardened partitions.
+The RTL is frozen at commit 791e61d. At 46% starting utilisation and 4:3, taller than wide, it gave a core of 167.940 x 224.100 um (width x height) inside a die of 170.100 x 227.352 um, which is the outline from now on: the floorplan takes it as a number and stops if the die moves. The flat block's sign-off timing is its flat timing: there is no hierarchy of hardened partitions.
 
 Every sign-off item that cannot pass yet stands in `signoff/pending` with its reason.
 
@@ -45,7 +47,9 @@ The project needs the machine's `signoff` command, which is its sign-off: only `
 |---|---|
 | `bash .ci/run` | The test command: sign-off's lock, design, bench, mutants and coverage checks, the generated cases and our own checks on the RTL, the flow through global placement with its checks, and the early sign-off |
 | `make place` | Synthesis, floorplan, power grid, scan flop replacement, placement with repair (`build/mfe/`) |
-| `make signoff` | The whole flow from synthesis to GDS and the views (`build/views`), then the sign-off command with `--record` and our own scripts on the final design; takes about four hours at 8 threads and needs the machine to itself (38 GB at the detailed route's peak) |
+| `make signoff` | The whole flow from synthesis to GDS and the views (`build/views`), then the sign-off command with `--record` and our own scripts on the final design beside it; takes over five hours at 8 threads and needs the machine to itself (42 GB at the ECO's detailed route) |
+| `make views` | The hand-off views from the final database, one session for each corner, the stand-alone SDCs for each mode and corner, and their read-back (`views-check`, with the bad case `views-check-bad` that must fail) |
+| `make unit-cells` | A hierarchical synthesis that gives the cells of each unit in `runs/unit_cells.txt` |
 | `make picture` | The routed picture in `runs/route.png`, drawn from the final database |
 | `make ci-flow` | The flow through global placement, with the constraint, macro, supply, floorplan and scan checks |
 | `make bench`, `make mutants`, `make coverage` | Sign-off groups on the sources |
