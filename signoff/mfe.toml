@@ -83,3 +83,17 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain flops and are stitched into chains after placement; the RTL ties scan_out low"
+
+# COMMITTED VIEWS
+# The abstract and the timing models are committed, so that sign-off shows that a rebuild gives the same.
+[[rebuilt]]
+built = "build/views/mfe.lef"
+committed = "views/mfe.lef"
+
+[[rebuilt]]
+built = "build/views/mfe_ss.lib"
+committed = "views/mfe_ss.lib"
+
+[[rebuilt]]
+built = "build/views/mfe_ff.lib"
+committed = "views/mfe_ff.lib"
