@@ -7,10 +7,11 @@ on the west and primitive setup on the east. The ports and registers are
 specified in the interface note, and the block's structure in the design
 specification.
 
-The block is not signed off. Figures marked *run 5* come from run 5, the
-first full sign-off run (run record *Third route and full sign-off*), and
-those marked *run 4* from the run record *Second clock tree and route*. The
-final run's views and sign-off replace them.
+The block is not signed off. Figures marked *run 6* come from run 6 (run
+record *Fourth route*), whose views are the committed ones, those marked
+*run 5* from run 5, the first full sign-off run (run record *Third route and
+full sign-off*), and those marked *run 4* from the run record *Second clock
+tree and route*.
 
 Views
 -----
@@ -134,25 +135,36 @@ mean, as the specification requires.
      - SS
      - FF
      - Source
-   * - ``clk``, mean arrival at the registers
-     - 469.6 ps
-     - not recorded
-     - run 4, after the tree
-   * - ``clk``, spread of the register arrivals
-     - 392 to 525 ps
-     - not recorded
-     - run 4, after the tree
+   * - ``clk``, mean arrival at the registers (functional SDC)
+     - 422.3 ps
+     - 254.9 ps
+     - run 6, final database, extracted
+   * - ``clk``, mean arrival at the registers (shift SDC)
+     - 416.0 ps
+     - 252.9 ps
+     - run 6, final database, extracted
+   * - ``clk``, insertion in the Liberty views
+     - 395.3 to 492.5 ps
+     - 232.8 to 302.5 ps
+     - run 6, final views
    * - ``pclk``, mean arrival at the registers
-     - 112.4 ps
-     - not recorded
-     - run 4, after the tree
+     - 90.1 ps
+     - 54.0 ps
+     - run 6, final database, extracted
+   * - ``pclk``, insertion in the Liberty views
+     - 65.2 to 82.6 ps
+     - 40.5 to 53.5 ps
+     - run 6, final views
    * - Port registers off the mean
-     - 26.0 ps at most
+     - -41.1 to +16.6 ps
      - not recorded
-     - run 5, after the tree
+     - run 6, routed, our ECO stage
 
-Run 5's tree came out as run 4's, and neither record gives a figure at FF or
-on the routed tree. Those come from the final views.
+Run 6's final database is its routed one, with the ECO's repair off. One port
+register (``u_r_in.input_beat_q[310]_reg``) sits 41.1 ps ahead of the mean
+at SS, past the 30 ps that the specification allows; the ECO stage buffers
+its clock pin, but its route had not been shown when run 6's views were
+written. The other port registers lie within 21.1 ps of the mean.
 
 Port budgets
 ------------
