@@ -235,3 +235,138 @@ edited and rerouted for nothing; and the ECO's route is a whole first pass
 of 27 minutes for 199 nets. Keeping the ``scan_en`` nets out of the repair,
 and a hold margin at the global route that leaves the ECO less to do, are
 the next changes.
+
+Sign-off
+--------
+
+``make signoff THREADS=8 ECO_REPAIR=0`` ran the views and then the sign-off
+command with ``--record`` beside our own scripts, on run 6's final database
+(commit ec80c14, with the mfe:clocks and mfe:electrical rows still in
+``signoff/pending``):
+
+.. code-block:: text
+
+   SIGNOFF FAIL mfe (not signed off): 25 passed; failed: structure, clocks, electrical; open: slack; not applicable: frozen, antenna, levels, faults, record
+   FAIL  structure    6 of 7 items passed, 50 s
+           fail listed: 6 [[allow]] names that match no finding: constant_output axi_araddr[0], ... and 1 more
+   FAIL  electrical   13 of 14 items passed, 760 s
+           fail pending/*: nothing fails under the pending row mfe:electrical: remove the row
+   OPEN  slack        34 of 36 items passed, 764 s
+           fail hold/func/FF: -0.003174 ns (at least 0), u_cull.g_pipe[0].u_pipe.u_fma.s1_rows[4][12]_reg/QN to u_tri_pack.skid_1[139]_reg/SI; 14 of 41931 endpoints miss, by 0.02475 ns in all
+           fail hold/shift/FF: the same 14 endpoints
+   FAIL  clocks       16 of 17 items passed, 1884 s
+           fail pending/*: nothing fails under the pending row mfe:clocks: remove the row
+   PASS  rtl          6 of 6 items passed, 442 s
+   PASS  equiv, gatesim, lvs, drc, ir, power, grid, routing, macros, placement, crossings, sdc, constrained, exceptions, corners, parasitics, mutants, bench, coverage, design, size, goals, rebuilt, lock
+
+Against run 5, the final netlist is now proved equal to the RTL, slew and
+capacitance pass, and setup passes. What is left is hold at FF by 3.2 ps on
+14 QN-to-SI steps, which the ECO's repair found and fixed but could not
+route. The structure failure is ours: keeping the constant-loading
+registers took ``axi_araddr[4:0]`` and ``axi_arsize[2]`` off the list of
+constant outputs, and ``[[allow]]`` still named them. They were removed, and
+``signoff run ... --only structure`` then passed (7 of 7). The two rows with
+nothing under them were removed as well, so that the same database now
+stands with ``mfe:slack`` alone open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - Run 5
+     - Run 6
+   * - Setup at SS
+     - -11.4 ps
+     - +19.0 ps
+   * - Hold at FF, TT, SS
+     - -8.5, -3.9 ps, met
+     - -3.2 ps (14 endpoints), +0.7 ps, +7.1 ps
+   * - Slew and capacitance
+     - 114 pins over 320 ps
+     - pass
+   * - Final netlist against the RTL
+     - 5 outputs, 9 SRAM inputs, 4,877 registers unproven
+     - all proved
+   * - Port registers against the mean (port_skew_ns)
+     - not recorded
+     - 36.7 ps, within sign-off's bound
+   * - Static IR drop
+     - 2.76%
+     - 2.76% (19.4 mV)
+   * - Power on the workload
+     - 99.8 mW
+     - 100.4 mW (80.8 mW of it the macros' stated figures)
+   * - Cell area
+     - 15,888 um2
+     - 16,385.6 um2 (102,768 cells)
+   * - Wire length
+     - 904,010 um
+     - 859,208 um
+
+Our own scripts on the final design all passed: the four-state run on the
+RTL and the netlist, both latencies on the netlist (fill 3 cycles against 4,
+pair 3 to 8 against 8), the SLVT share (748 of 102,768 cells, 0.73%), the
+shift of all eight chains (chain lengths 2,978 or 2,979 and 81) with the bad
+case failing, and the 48 floorplan and scan checks. The triangle rate is
+1.616 a cycle in sign-off's bench, and every run of it, the workload among
+them, passes on the final netlist in ``gatesim``.
+
+Port registers against the mean
+-------------------------------
+
+Our ECO stage reads the routed port registers from -41.1 to +16.6 ps of the
+mean at SS, and sign-off's ``port_skew_ns`` is 36.7 ps. The clocks check
+passes at every corner with it, so its bound for this clock (5% of the
+period, or 30 ps, in ``signoff help timing``) is wider than the 30 ps that
+the README had given. The ECO's buffer for registers more than 20 ps early
+stays, to keep the spread inside 30 ps when the ECO is routed.
+
+Time and memory
+---------------
+
+Run 6 was made stage by stage from an empty ``build/``, with one failed
+power-grid stage and one repeated global route on the way, so no single
+``make signoff`` time exists for it. The stages that make a clean run took:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Peak memory
+   * - Synthesis to the clock tree
+     - about 25 min
+     - not measured
+   * - Global route with its two repair rounds
+     - 10 min
+     - not measured
+   * - Detailed route
+     - 2 h 13 min (7,965 s)
+     - 37.7 GB (router's figure)
+   * - Extraction and the ECO, repair off
+     - 3 min 23 s with the extraction
+     - 4.5 GB
+   * - Finish
+     - 2 min 46 s
+     - 3.8 GB
+   * - Views, SDCs and read-back
+     - 14 min 48 s
+     - 2.9 GB
+   * - Sign-off command, our scripts beside it
+     - 40 min
+     - not measured
+
+That is about 3 h 50 min at eight threads. The ECO with its repair on took
+40 minutes and 43.3 GB before its route stopped; a route that finishes would
+add at least its first pass again. From now on every stage appends its time
+and peak memory to ``build/mfe/logs/stage_times.txt``.
+
+What was not done
+-----------------
+
+- The ECO's repair was not routed, so hold at FF stays open. A Vt swap of
+  the launching flops, tried in a scratch session on the routed SPEF, took
+  hold at FF only from -3.1 to -2.9 ps, and was not kept.
+- No full sign-off was run after the ``[[allow]]`` and pending changes; only
+  the structure check was.
+- The release was not made.

@@ -78,14 +78,15 @@ without the macros (4,984.8 um2).
      - 0 router markers; sign-off DRC passes
      - ``third_route.rst``
    * - 6
-     - 0a28a6e to a15b5cd
-     - detailed route; the ECO's route was running at the time of writing
-     - 81,568 (synthesis), 87,530 placed, 9,047 from the tree's repair, 843
-       from the repair on the global route
+     - 0a28a6e to ec80c14
+     - GDS, views and a full sign-off run, with the ECO's repair off (its
+       route stopped on DRT-1231)
+     - 81,558 (synthesis), 87,530 placed, 102,768 final
      - 12,601.6
-     - +10.4 (global route, after repair); +20.2 (routed, extracted)
+     - +19.0 (sign-off, SS)
+     - 0 (sign-off, SS)
+     - -3.2 at FF (14 endpoints), +0.7 at TT, +7.1 at SS (sign-off)
      - 0
-     - +3.7 at FF after global route; -3.1 at FF routed, before the ECO
-     - 0
-     - 0 router markers after five passes, 2 h 13 min
+     - 0 router markers after five passes, 2 h 13 min; sign-off DRC and
+       LVS pass
      - ``fourth_route.rst``

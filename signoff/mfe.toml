@@ -59,8 +59,8 @@ reason = "response held by the clk side from before its acknowledge toggle until
 # PORTS THAT CARRY CONSTANTS OR ARE NOT READ
 [[allow]]
 what = "constant_output"
-names = ["axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "axi_araddr[4]", "axi_arlen", "axi_arburst", "axi_arsize[2]"]
-reason = "every read is one beat (arlen 0) of an aligned half line or line (INCR, arsize 5 or 6), as the interface note specifies"
+names = ["axi_arlen", "axi_arburst"]
+reason = "every read is one beat (arlen 0) of an INCR burst, as the interface note specifies; the low address bits and arsize[2] come from registers that load constants, which synthesis keeps"
 
 [[allow]]
 what = "unread_input"
