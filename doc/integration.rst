@@ -272,20 +272,20 @@ with one of each net every 5.4 um. The LEF obstructs M1 to M9, so the top
 must not route over the block.
 
 The supply pins are the M9 straps of VDD and VSS, which run over the height of
-the core (31 of each net in run 5). The top's grid joins them on M9.
+the core (31 of each net in run 6). The top's grid joins them on M9.
 
 .. list-table::
    :header-rows: 1
    :widths: 34 22 22 22
 
-   * - Figure, run 5
+   * - Figure, run 6
      - VDD
      - VSS
      - Note
    * - Static drop inside the block
-     - 2.76% (19.3 mV)
+     - 2.76% (19.4 mV)
      - 2.38% (16.7 mV)
-     - worst at the vertex banks
+     - worst at banks 3 and 7
    * - Share of the 3% for each rail
      - 92%
      - 79%
@@ -295,13 +295,13 @@ the core (31 of each net in run 5). The top's grid joins them on M9.
      - 0.62 points (4.3 mV)
      -
    * - Power on the sustained workload
-     - 99.8 mW
+     - 100.4 mW
      -
-     - typical corner
+     - typical corner, 80.8 mW of it in the macros
 
 The drop was measured with ideal supplies at every M9 pin shape, so the
 top's grid and bumps add their own drop to it. The requirement's 3% is for
-each rail from bump to cell, so the block's share in run 5 leaves the top
+each rail from bump to cell, so the block's share in run 6 leaves the top
 very little. The power includes the specification's 4.0 mW for each
 fakeram7_64x256 and 2.5 mW for each vertex bank on top of their Liberty
 power.
@@ -324,17 +324,17 @@ operation.
      - Clock
      - In
      - Out
-     - Length, run 5
+     - Length, run 6
    * - 0 to 6
      - ``clk``
      - ``scan_in[0]`` to ``[6]``
      - ``scan_out[0]`` to ``[6]``
-     - 2930, 2930, 2930, 2931, 2930, 2930, 2931
+     - 2978, 2979, 2979, 2978, 2979, 2979, 2979
    * - 7
      - ``pclk``
      - ``scan_in[7]``
      - ``scan_out[7]``
-     - 83
+     - 81
 
 The chains are stitched by location after placement and ordered again by
 clock leaf after the tree. ``build/mfe/7_scan_chains.txt`` lists each
@@ -349,7 +349,7 @@ the static drop rest on them and are estimates. The timing models' port arcs
 do not, since every port path ends or starts at a flip-flop.
 
 Flat timing at the top sees hold inside a block a few picoseconds worse than
-the block alone, so the block should leave the top a hold margin. Run 5 left
-none: hold missed by 8.5 ps at FF (19 endpoints) and 3.9 ps at TT (1
-endpoint) on scan steps inside the fill crossbar, and was met at SS. Until a
-run shows a margin, the top must time hold flat across every instance.
+the block alone, so the block should leave the top a hold margin. Run 6
+left none: hold missed by 3.2 ps at FF (14 endpoints, scan steps), had
+0.7 ps at TT and 7.1 ps at SS. Until a run shows a margin, the top must time
+hold flat across every instance.
