@@ -219,8 +219,11 @@ Three tries were needed to make the stage work:
   up.
 - The third takes the named pin's net, destroys its wires and routes again.
   It stopped on the same pin 27 minutes in. The pin's net, ``net17685``, is
-  a branch of the ``scan_en`` tree with 27 SE pins. Whether the repair had
-  touched one of its cells was not determined. With its wires destroyed, the
+  a branch of the ``scan_en`` tree with 27 SE pins. A later run of the
+  ECO's edits alone, stopped before the route, showed that the repair
+  touched neither that net nor any of its cells, and that none of the 103
+  new or changed cells lies within 3 um of the flop: the error comes on an
+  untouched net, away from the edits. With its wires destroyed, the
   second route of the same session began from 7,882 markers at 30% of its
   first pass and had 18,550 at 80%, at 39 GB, when it was stopped: it could
   not have finished, and left time for the sign-off, inside the session.
@@ -229,12 +232,14 @@ So run 6 went to the finish stage with the ECO's repair off
 (``make ... ECO_REPAIR=0``), as run 5 did, and to a full sign-off on its
 routed database. The ECO stage's repair is shown to find the misses and to
 edit the design, but not yet to route the edits. Two causes remain open for
-the next try. ``scan_en`` is held by case analysis in both sign-off modes,
-yet the ECO times and repairs the design with it free, so its tree may be
-edited and rerouted for nothing; and the ECO's route is a whole first pass
-of 27 minutes for 199 nets. Keeping the ``scan_en`` nets out of the repair,
-and a hold margin at the global route that leaves the ECO less to do, are
-the next changes.
+the next try. The router re-derives pin access for the whole design in the
+ECO session and fails on a pin that the first route reached, and a second
+route in the same session starts from a far worse state than the first.
+The ECO's route is also a whole first pass of 27 minutes for 199 nets. The
+next changes are to write the edited database and route it in a session of
+its own, as the detailed-route stage does, with a fresh session for each
+retry, and a larger hold margin at the global route so that the ECO has
+less to do.
 
 Sign-off
 --------
