@@ -84,9 +84,10 @@ route: groute
 	$(call stage,route,$(BUILD)/8_1_groute.odb flow/setup.tcl flow/droute.tcl,$(BUILD)/8_route.odb,$(OPENROAD_RUN) flow/droute.tcl)
 
 # The last timing misses are repaired on the routed database, with parasitics extracted in a session of their own.
-# Repair is off until its detailed route has been shown on a routed database (runs/third_route.rst), so that the
-# stage then only reports the routed timing and passes the database on.
-ECO_REPAIR ?= 1
+# ECO_REPAIR=1 runs the repair. It stays off by default because its detailed route has not yet finished on a routed
+# database (runs/fourth_route.rst: DRT-1231 on an untouched pin), so that the stage reports the routed timing and
+# passes the database on, as in run 6's sign-off.
+ECO_REPAIR ?= 0
 ECO_RUN = ( EXTRACT_ODB=$(BUILD)/8_route.odb EXTRACT_SPEF=$(BUILD)/8_route.spef $(OPENROAD_RUN) flow/extract.tcl \
 	&& ECO_REPAIR=$(ECO_REPAIR) $(OPENROAD_RUN) flow/eco.tcl )
 eco: route

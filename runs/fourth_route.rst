@@ -230,7 +230,8 @@ Three tries were needed to make the stage work:
 
 So run 6 went to the finish stage with the ECO's repair off
 (``make ... ECO_REPAIR=0``), as run 5 did, and to a full sign-off on its
-routed database. The ECO stage's repair is shown to find the misses and to
+routed database. The Makefile's default is now ``ECO_REPAIR=0``, so that a
+clean ``make signoff`` repeats this run. The ECO stage's repair is shown to find the misses and to
 edit the design, but not yet to route the edits. Two causes remain open for
 the next try. The router re-derives pin access for the whole design in the
 ECO session and fails on a pin that the first route reached, and a second

@@ -4,7 +4,7 @@ Groton-MFE is the meshlet fetch and culling front end of one graphics processing
 
 <img src="runs/route.png" width="300" alt="Final layout of run 6: the eight vertex banks in two columns at the center, the index SRAM in the north-east and the queue SRAM at the south edge">
 
-The block is **not signed off**, and release 1.0 has not been made. Run 6 rebuilt the design from synthesis on a new machine, from an empty `build/`, and answered each finding of run 5's sign-off ([runs/fourth_route.rst](runs/fourth_route.rst)): every register keeps its name through synthesis, so the final netlist is now proved equal to the RTL; each tie load has its own tie cell; scan steps are short or buffered; long nets moved up from M2 and M3; and the route took 2 h 13 min. Its full sign-off (`make signoff ECO_REPAIR=0`, on commit ec80c14) passed 25 checks and left hold at FF open by 3.2 ps on 14 scan steps. The ECO stage found and repaired those, but its detailed route stopped twice on a pin without an access point (DRT-1231), so the sign-off was made on the routed database with the ECO's repair off. Three further failures of that run were our configuration: a stale `[[allow]]` list, fixed and checked again alone, and two pending rows with nothing left under them, removed. `signoff/pending` now holds `mfe:slack` alone.
+The block is **not signed off**, and release 1.0 has not been made. Run 6 rebuilt the design from synthesis on a new machine, from an empty `build/`, and answered each finding of run 5's sign-off ([runs/fourth_route.rst](runs/fourth_route.rst)): every register keeps its name through synthesis, so the final netlist is now proved equal to the RTL; each tie load has its own tie cell; scan steps are short or buffered; long nets moved up from M2 and M3; and the route took 2 h 13 min. Its full sign-off (`make signoff` with the ECO's repair off, on commit ec80c14) passed 25 checks and left hold at FF open by 3.2 ps on 14 scan steps. The ECO stage found and repaired those, but its detailed route stopped twice on a pin without an access point (DRT-1231), so the sign-off was made on the routed database with the ECO's repair off. Three further failures of that run were our configuration: a stale `[[allow]]` list, fixed and checked again alone, and two pending rows with nothing left under them, removed. `signoff/pending` now holds `mfe:slack` alone.
 
 Every figure below is from run 6's sign-off (`build/signoff/mfe`, `runs/signoff.csv`) or our own scripts beside it, unless the row says otherwise.
 
@@ -49,7 +49,7 @@ The project needs the machine's `signoff` command, which is its sign-off: only `
 |---|---|
 | `bash .ci/run` | The test command: sign-off's lock, design, bench, mutants and coverage checks, the generated cases and our own checks on the RTL, the flow through global placement with its checks, and the early sign-off |
 | `make place` | Synthesis, floorplan, power grid, scan flop replacement, placement with repair (`build/mfe/`) |
-| `make signoff` | The whole flow from synthesis to GDS and the views (`build/views`), then the sign-off command with `--record` and our own scripts on the final design beside it; took about 3 h 50 min at 8 threads for run 6 with the ECO's repair off (`ECO_REPAIR=0`), and needs the machine to itself (37.7 GB at the detailed route's peak, 43.3 GB in the ECO with its repair on) |
+| `make signoff` | The whole flow from synthesis to GDS and the views (`build/views`), then the sign-off command with `--record` and our own scripts on the final design beside it; took about 3 h 50 min at 8 threads for run 6; the ECO's repair is off unless `ECO_REPAIR=1` is given, since its route has not yet finished; it needs the machine to itself (37.7 GB at the detailed route's peak, 43.3 GB in the ECO with its repair on) |
 | `make views` | The hand-off views from the final database, one session for each corner, the stand-alone SDCs for each mode and corner, and their read-back (`views-check`, with the bad case `views-check-bad` that must fail) |
 | `make unit-cells` | A hierarchical synthesis that gives the cells of each unit in `runs/unit_cells.txt` |
 | `make picture` | The routed picture in `runs/route.png`, drawn from the final database |
