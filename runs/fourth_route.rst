@@ -367,6 +367,9 @@ That is about 3 h 50 min at eight threads. The ECO with its repair on took
 add at least its first pass again. From now on every stage appends its time
 and peak memory to ``build/mfe/logs/stage_times.txt``.
 
+The test command (``bash .ci/run``) passed in a fresh clone of commit
+f309d11 with an empty ``HOME``, in 14 minutes: ``4 passed, 0 failed``.
+
 What was not done
 -----------------
 
