@@ -236,11 +236,15 @@ edit the design, but not yet to route the edits. Two causes remain open for
 the next try. The router re-derives pin access for the whole design in the
 ECO session and fails on a pin that the first route reached, and a second
 route in the same session starts from a far worse state than the first.
-The ECO's route is also a whole first pass of 27 minutes for 199 nets. The
-next changes are to write the edited database and route it in a session of
-its own, as the detailed-route stage does, with a fresh session for each
-retry, and a larger hold margin at the global route so that the ECO has
-less to do.
+The ECO's route is also a whole first pass of 27 minutes for 199 nets. A
+scratch try wrote the edited database and routed it in a session of its
+own, as the detailed-route stage does: it stopped on the same pin at the
+same point (1,137 markers at 80% of the first pass), so the error follows
+from the edited database, not from the session. The next steps are to find
+what in the edited database takes that pin's access away (the incremental
+global route's guides are the first suspect, since the placement near the
+pin is unchanged) and to leave a larger hold margin at the global route so
+that the ECO has less to do.
 
 Sign-off
 --------
