@@ -84,10 +84,9 @@ route: groute
 	$(call stage,route,$(BUILD)/8_1_groute.odb flow/setup.tcl flow/droute.tcl,$(BUILD)/8_route.odb,$(OPENROAD_RUN) flow/droute.tcl)
 
 # The last timing misses are repaired on the routed database, with parasitics extracted in a session of their own.
-# ECO_REPAIR=1 runs the repair. It stays off by default because its detailed route has not yet finished on a routed
-# database (runs/fourth_route.rst: DRT-1231 on an untouched pin), so that the stage reports the routed timing and
-# passes the database on, as in run 6's sign-off.
-ECO_REPAIR ?= 0
+# flow/eco.tcl runs the edit, the detailed route and the report as sessions of their own. ECO_REPAIR=0 only reports
+# the routed timing and passes the database on, as in run 6's sign-off.
+ECO_REPAIR ?= 1
 ECO_RUN = ( EXTRACT_ODB=$(BUILD)/8_route.odb EXTRACT_SPEF=$(BUILD)/8_route.spef $(OPENROAD_RUN) flow/extract.tcl \
 	&& ECO_REPAIR=$(ECO_REPAIR) $(OPENROAD_RUN) flow/eco.tcl )
 eco: route
@@ -279,13 +278,14 @@ check-vt-bad:
 # Rebuilds every stage to GDS and the views, then runs the sign-off command and our own scripts on the final design
 # side by side, our scripts with a log of their own. The command's figures go to runs/signoff.csv. Our scripts run
 # whatever its verdict, and the target fails if either does.
+# RELEASE=1 adds the release bars (nothing may be open).
 .PHONY: signoff
 signoff: views
 	status=0; \
 	( $(MAKE) --no-print-directory -k xcheck xcheck-netlist NETLIST=$(BUILD)/9_final.v latency \
 		latency-netlist NETLIST=$(BUILD)/9_final.v check-vt VT_ODB=$(BUILD)/9_final.odb scan-sim scan-sim-bad \
 		check-floorplan PLACED_ODB=$(BUILD)/9_final.odb > $(LOGS)/own_checks.log 2>&1 ) & own=$$!; \
-	$(SIGNOFF) run signoff/mfe.toml --out build/signoff/mfe -j $(THREADS) --record || status=1; \
+	$(SIGNOFF) run signoff/mfe.toml --out build/signoff/mfe -j $(THREADS) --record $(if $(filter 1,$(RELEASE)),--release) || status=1; \
 	wait $$own || { status=1; echo "own checks FAILED, see $(LOGS)/own_checks.log"; }; \
 	cat $(LOGS)/own_checks.log; \
 	exit $$status

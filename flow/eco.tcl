@@ -1,4 +1,126 @@
-source [file dirname [info script]]/setup.tcl
+# ECO ON THE ROUTED DATABASE
+# The stage runs in steps, each an OpenROAD session of its own, started from this script:
+#   edit    repairs setup, hold, slew and capacitance on the extracted routed design at the slow, typical and fast
+#           corners, legalises the new and changed cells, removes the wires of every net whose pins changed or moved,
+#           routes those nets globally and writes 8_2_edit.odb;
+#   route   routes the edited database in detail and writes 8_2_routed.odb;
+#   report  extracts the result, reports its timing and writes 8_2_eco.odb.
+# A detailed route on the edited database can stop with DRT-1231, a pin without an access point, on a net that the
+# edit did not touch (run 6: the SE pin of u_index_pack.window_high[213]_reg, 22 minutes into the first pass). The
+# named nets then lose their wires too and the route starts again in a new session from the edited database, up to
+# three times. A retry in the session that stopped started from that route's partial result and grew from 7,882 to
+# 18,550 markers. Each step is a session of its own so that no step holds a design beside the router's memory.
+set script [file normalize [info script]]
+set step [expr {[info exists ::env(ECO_STEP)] ? $::env(ECO_STEP) : "stage"}]
+
+if {$step eq "stage"} {
+    set results $::env(RESULTS_DIR)
+    set reports $::env(REPORTS_DIR)
+    set openroad [expr {[info exists ::env(OPENROAD)] ? $::env(OPENROAD) : "openroad"}]
+    file delete $results/8_2_edit.odb $results/8_2_routed.odb $results/8_2_eco.odb $reports/eco_unaccessed_nets.txt
+    proc run_step {step} {
+        set ::env(ECO_STEP) $step
+        set start [clock seconds]
+        set failed [catch {exec $::openroad -no_init -exit $::script >@ stdout 2>@ stderr} message options]
+        set code 0
+        if {$failed} {
+            set code 1
+            if {[lindex [dict get $options -errorcode] 0] eq "CHILDSTATUS"} {
+                set code [lindex [dict get $options -errorcode] 2]
+            }
+        }
+        puts "ECO step $step ended with status $code after [expr {[clock seconds] - $start}] s"
+        return $code
+    }
+    if {[run_step edit]} {
+        error "ECO edit step failed"
+    }
+    if {[file exists $results/8_2_edit.odb]} {
+        for {set attempt 1} {1} {incr attempt} {
+            set ::env(ECO_ATTEMPT) $attempt
+            set code [run_step route]
+            if {$code == 0} break
+            if {$code != 3 || $attempt >= 3} {
+                error "ECO detailed route failed (attempt $attempt, status $code)"
+            }
+        }
+        if {[run_step report]} {
+            error "ECO report step failed"
+        }
+    }
+    if {![file exists $results/8_2_eco.odb]} {
+        error "the ECO wrote no 8_2_eco.odb"
+    }
+    exit 0
+}
+
+source [file dirname $script]/setup.tcl
+
+# DETAILED ROUTE STEP
+if {$step eq "route"} {
+    read_db $results/8_2_edit.odb
+    set block [ord::get_db_block]
+    set_routing_layers -signal M2-M7 -clock M4-M7
+    set unaccessed $reports/eco_unaccessed_nets.txt
+    set names {}
+    if {[file exists $unaccessed]} {
+        set channel [open $unaccessed]
+        set names [split [string trim [read $channel]] \n]
+        close $channel
+    }
+    foreach name $names {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            error "ECO route: net $name of an earlier DRT-1231 is not in the database"
+        }
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        puts "ECO route attempt $::env(ECO_ATTEMPT): net $name loses its wires after an earlier DRT-1231"
+    }
+    set log $reports/eco_droute_$::env(ECO_ATTEMPT).log
+    set start [clock seconds]
+    set failed [catch {tee -file $log {detailed_route -output_drc $reports/eco_drc.rpt -verbose 1}} message]
+    if {$failed} {
+        set channel [open $log]
+        set text "[read $channel]\n$message"
+        close $channel
+        if {![string match *DRT-1231* $text]} {
+            error "ECO detailed route failed: $message"
+        }
+        set new {}
+        foreach line [split $text \n] {
+            if {![regexp {DRT-1231\] Pin (\S+)/(\S+) does not have access point} $line -> inst_name pin_name]} continue
+            set inst [$block findInst $inst_name]
+            if {$inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL"} continue
+            set net [[$inst findITerm $pin_name] getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            if {[$net getName] ni $names && [$net getName] ni $new} {
+                lappend new [$net getName]
+                puts "ECO route attempt $::env(ECO_ATTEMPT): $inst_name/$pin_name has no access point, net [$net getName]"
+            }
+        }
+        if {![llength $new]} {
+            error "ECO detailed route stopped with DRT-1231 on no net that it had not named before: $message"
+        }
+        set channel [open $unaccessed a]
+        puts $channel [join $new \n]
+        close $channel
+        puts "ECO route attempt $::env(ECO_ATTEMPT) stopped with DRT-1231 after [expr {[clock seconds] - $start}] s"
+        exit 3
+    }
+    puts "ECO route attempt $::env(ECO_ATTEMPT): detailed route took [expr {[clock seconds] - $start}] s on [thread_count] threads"
+    set markers 0
+    if {[file exists $reports/eco_drc.rpt]} {
+        set channel [open $reports/eco_drc.rpt]
+        set markers [regexp -all -line {^violation type} [read $channel]]
+        close $channel
+    }
+    puts "ECO $markers router markers"
+    check_antennas -report_file $reports/eco_antennas.rpt
+    write_db $results/8_2_routed.odb
+    exit 0
+}
 
 # CORNERS
 # Sign-off judges setup and hold at the slow, typical and fast corners, so the ECO loads all three: the slow corner's
@@ -29,7 +151,7 @@ foreach scene $scenes {
     define_scene $scene -mode default -liberty [dict get $corner_libraries $scene]
 }
 
-read_db $results/8_route.odb
+read_db [expr {$step eq "edit" ? "$results/8_route.odb" : "$results/8_2_routed.odb"}]
 set block [ord::get_db_block]
 
 # MODES
@@ -60,21 +182,6 @@ proc report_scenes {label} {
     }
     return [tcl::mathfunc::min {*}$worst]
 }
-
-# The routed parasitics come from their own session, since extract_parasitics drops the router's patches, and a
-# detailed route after it in the same session found 1.5 million markers in run 5.
-foreach scene $scenes {
-    read_spef -corner $scene $results/8_route.spef
-}
-
-# ROUTED TIMING
-set worst [report_scenes "routed"]
-set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-puts "ECO routed: $electrical slew and capacitance violations"
-report_checks -path_delay max -scenes slow -format full_clock_expanded -fields {slew cap fanout} -digits 1 \
-    > $reports/eco_setup_before.txt
-report_checks -path_delay min -scenes {fast typ} -format full_clock_expanded -fields {slew cap fanout} -digits 1 \
-    > $reports/eco_hold_before.txt
 
 # PORT REGISTERS
 # Sign-off holds the registers on port paths within 30 ps of the mean clock arrival at every corner. The tree builder
@@ -135,6 +242,47 @@ proc report_port_registers {block label} {
         [lindex $sorted end] [string map {\\ {}} [lindex $sorted end-1]]]
     return $offsets
 }
+
+# REPORT STEP
+# The routed database is written first, since extract_parasitics drops the router's patches.
+if {$step eq "report"} {
+    global_connect
+    set unconnected [unconnected_supply_pins $block]
+    if {[llength $unconnected]} {
+        error "[llength $unconnected] supply pins unconnected, first [lindex $unconnected 0]"
+    }
+    write_db $results/8_2_eco.odb
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $results/8_2_eco.spef
+    foreach scene $scenes {
+        read_spef -corner $scene $results/8_2_eco.spef
+    }
+    report_scenes "after the ECO"
+    report_port_registers $block "after the ECO"
+    puts "ECO after the ECO: [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}] slew and capacitance violations"
+    report_checks -path_delay max -scenes slow -format full_clock_expanded -fields {slew cap fanout} -digits 1 \
+        > $reports/eco_setup.txt
+    report_checks -path_delay min -scenes {fast typ} -format full_clock_expanded -fields {slew cap fanout} -digits 1 \
+        > $reports/eco_hold.txt
+    exit 0
+}
+
+# EDIT STEP
+# The routed parasitics come from their own session (extract.tcl), since extract_parasitics drops the router's
+# patches, and a detailed route after it in the same session found 1.5 million markers in run 5.
+foreach scene $scenes {
+    read_spef -corner $scene $results/8_route.spef
+}
+
+# ROUTED TIMING
+set worst [report_scenes "routed"]
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts "ECO routed: $electrical slew and capacitance violations"
+report_checks -path_delay max -scenes slow -format full_clock_expanded -fields {slew cap fanout} -digits 1 \
+    > $reports/eco_setup_before.txt
+report_checks -path_delay min -scenes {fast typ} -format full_clock_expanded -fields {slew cap fanout} -digits 1 \
+    > $reports/eco_hold_before.txt
 
 set early_registers {}
 dict for {name offset} [report_port_registers $block "routed"] {
@@ -218,57 +366,8 @@ if {$::env(ECO_REPAIR) && ($worst < 0.0 || $electrical > 0 || [llength $early_re
     check_placement -verbose
     global_connect
     global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
-    # The detailed route can stop with DRT-1231, a pin without an access point, on nets that the repair did not touch
-    # (run 6: the SE pin of u_index_pack.window_high[213]_reg, 27 minutes into the first pass). The nets of the named
-    # pins lose their wires too, and the route runs again, up to three times.
-    for {set attempt 1} {1} {incr attempt} {
-        set log $reports/eco_droute_$attempt.log
-        set failed [catch {tee -file $log {detailed_route -output_drc $reports/eco_drc.rpt -verbose 1}} message]
-        if {!$failed} break
-        set text "[read [set channel [open $log]]]\n$message"
-        close $channel
-        if {$attempt >= 3 || ![string match *DRT-1231* $text]} {
-            error "ECO detailed route failed (attempt $attempt): $message"
-        }
-        set named 0
-        foreach line [split $text \n] {
-            if {![regexp {DRT-1231\] Pin (\S+)/(\S+) does not have access point} $line -> inst_name pin_name]} continue
-            set inst [$block findInst $inst_name]
-            if {$inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL"} continue
-            set net [[$inst findITerm $pin_name] getNet]
-            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-            if {[$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-            }
-            dict set touched [$net getName] $net
-            puts "ECO $inst_name/$pin_name has no access point: net [$net getName] loses its wires"
-            incr named
-        }
-        if {!$named} {
-            error "ECO detailed route stopped with DRT-1231 on no net that the log names: $message"
-        }
-        puts "ECO detailed route attempt $attempt stopped with DRT-1231: $named named nets lose their wires"
-        global_route -start_incremental
-        global_route -end_incremental
-    }
-    set unconnected [unconnected_supply_pins $block]
-    if {[llength $unconnected]} {
-        error "[llength $unconnected] supply pins unconnected, first [lindex $unconnected 0]"
-    }
-    write_db $results/8_2_eco.odb
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $results/8_2_eco.spef
-    foreach scene $scenes {
-        read_spef -corner $scene $results/8_2_eco.spef
-    }
-    report_scenes "after the ECO"
-    report_port_registers $block "after the ECO"
-    puts "ECO after the ECO: [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}] slew and capacitance violations"
-    report_checks -path_delay max -scenes slow -format full_clock_expanded -fields {slew cap fanout} -digits 1 \
-        > $reports/eco_setup.txt
-    report_checks -path_delay min -scenes {fast typ} -format full_clock_expanded -fields {slew cap fanout} -digits 1 \
-        > $reports/eco_hold.txt
+    write_db $results/8_2_edit.odb
+    puts "ECO edit written; the detailed route follows in a session of its own"
 } else {
     puts "ECO no repair (ECO_REPAIR $::env(ECO_REPAIR))"
     write_db $results/8_2_eco.odb
