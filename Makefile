@@ -84,9 +84,11 @@ route: groute
 	$(call stage,route,$(BUILD)/8_1_groute.odb flow/setup.tcl flow/droute.tcl,$(BUILD)/8_route.odb,$(OPENROAD_RUN) flow/droute.tcl)
 
 # The last timing misses are repaired on the routed database, with parasitics extracted in a session of their own.
-# flow/eco.tcl runs the edit, the detailed route and the report as sessions of their own. ECO_REPAIR=0 only reports
-# the routed timing and passes the database on, as in run 6's sign-off.
-ECO_REPAIR ?= 1
+# flow/eco.tcl runs the edit, the detailed route and the report as sessions of their own. The repair stays off by
+# default (ECO_REPAIR=0: the stage reports the routed timing and passes the database on) because its detailed route
+# has not converged: in run 7 it passed DRT-1231 on its second attempt and still had 1,209 markers two passes later
+# (runs/fifth_route.rst). ECO_REPAIR=1 runs it.
+ECO_REPAIR ?= 0
 ECO_RUN = ( EXTRACT_ODB=$(BUILD)/8_route.odb EXTRACT_SPEF=$(BUILD)/8_route.spef $(OPENROAD_RUN) flow/extract.tcl \
 	&& ECO_REPAIR=$(ECO_REPAIR) $(OPENROAD_RUN) flow/eco.tcl )
 eco: route

@@ -80,7 +80,8 @@ if {$step eq "route"} {
     }
     set log $reports/eco_droute_$::env(ECO_ATTEMPT).log
     set start [clock seconds]
-    set failed [catch {tee -file $log {detailed_route -output_drc $reports/eco_drc.rpt -verbose 1}} message]
+    # Every pass writes its markers, so that a route that is stopped still shows where they lie.
+    set failed [catch {tee -file $log {detailed_route -output_drc $reports/eco_drc.rpt -drc_report_iter_step 1 -verbose 1}} message]
     if {$failed} {
         set channel [open $log]
         set text "[read $channel]\n$message"
