@@ -8,7 +8,7 @@ specified in the interface note, and the block's structure in the design
 specification.
 
 The block is not signed off. Figures marked *run 6* come from run 6 (run
-record *Fourth route*), whose views are the committed ones, those marked
+record *Fourth route*), whose views are the committed ones; run 7 (run record *Fifth route*) rebuilt them from an empty build and they came out equal byte for byte, with the same sign-off figures, those marked
 *run 5* from run 5, the first full sign-off run (run record *Third route and
 full sign-off*), and those marked *run 4* from the run record *Second clock
 tree and route*.

@@ -90,3 +90,17 @@ without the macros (4,984.8 um2).
      - 0 router markers after five passes, 2 h 13 min; sign-off DRC and
        LVS pass
      - ``fourth_route.rst``
+   * - 7
+     - 930c54d to ad1bb5f
+     - GDS, views and a full sign-off run from a fresh clone; the ECO's
+       repair routed in sessions of its own did not converge and was
+       stopped, so the run went on with it off
+     - 81,558 (synthesis), 102,768 final
+     - 12,601.6
+     - +19.0 (sign-off, SS)
+     - 0 (sign-off, SS)
+     - -3.2 at FF (14 endpoints), +0.7 at TT, +7.1 at SS (sign-off)
+     - 0
+     - 0 router markers, routed database equal to run 6's; sign-off DRC
+       and LVS pass; the ECO's route stopped at 1,209 markers
+     - ``fifth_route.rst``
