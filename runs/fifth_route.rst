@@ -216,11 +216,12 @@ get a delay buffer on the SI pin there, where the detailed route places
 its wires with everything else, and the ECO's route is studied from the
 markers it now writes after each pass.
 
+The test command (``bash .ci/run``) passed in a fresh clone of commit
+3f43098 with an empty ``HOME``, in about 14 minutes: ``4 passed, 0 failed``.
+
 What was not done
 -----------------
 
-- The test command (``bash .ci/run``) passed in a fresh clone of commit
-  3f43098 with an empty ``HOME``, in about 14 minutes: ``4 passed, 0 failed``.
 - Hold at FF is not closed, so there is no SIGNOFF PASS and release 1.0
   was not made.
 - The ECO's route markers were not located, since the route was stopped
