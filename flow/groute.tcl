@@ -64,8 +64,18 @@ proc report_scenes {label} {
 
 # TIMING REPAIR ON THE GLOBAL ROUTE
 # The placement's wire estimates miss the global route's by up to 65 ps on the index SRAM's row data, whose select
-# fans out to 256 registers. Timing is repaired on the global route's parasitics, with the hold margin of the tree's
-# repair, and the moved cells' nets are routed again incrementally.
+# fans out to 256 registers. Timing is repaired on the global route's parasitics, and the moved cells' nets are
+# routed again incrementally.
+# Hold margin: in runs 6 and 7 (identical databases) the repair aimed at 6 ps and left +3.1 ps at the fast corner,
+# and the detailed route then took a median 0.6 ps (SI) and 1.3 ps (D) of each endpoint's hold slack, 4.1 and
+# 9.2 ps at the 99th percentile and up to 11.5 and 16.0 ps, most on the gated branches behind the clock gates of
+# u_tri_pack's skid registers and u_desc_fetch's pending entries. Every endpoint that missed hold at the fast
+# corner after the route (16 in a reading of the extracted database with this stage's constraints, QN-to-SI steps
+# and D pins alike) had less than 8 ps at the global route, and no endpoint lost more than 12 ps or its global-route
+# slack, whichever was larger. The repair aims at 15 ps, since each round ended 2 to 3 ps short of its aim once the
+# new buffers were legalised. In that reading about 2,800 endpoints had less than 15 ps at the global route; hold
+# buffers go in only where setup keeps its slack.
+set hold_margin 15
 estimate_parasitics -global_routing
 report_scenes "after global route"
 report_checks -path_delay max -scenes slow -format full_clock_expanded -fields {slew cap fanout} -digits 1 \
@@ -75,7 +85,7 @@ set start [clock seconds]
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -skip_pin_swap -setup_margin 10
-repair_timing -hold -hold_margin 6
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion_incremental.rpt
 
@@ -86,7 +96,7 @@ estimate_parasitics -global_routing
 report_scenes "after the first repair"
 global_route -start_incremental
 repair_timing -setup -skip_pin_swap -setup_margin 10
-repair_timing -hold -hold_margin 6
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion_incremental.rpt
 puts "ROUTE repair on the global route added [expr {[llength [$block getInsts]] - $cells_before}] cells in [expr {[clock seconds] - $start}] s"
