@@ -103,6 +103,26 @@ picture: finish
 	QT_QPA_PLATFORM=offscreen $(OPENROAD_RUN) flow/picture.tcl > $(LOGS)/picture.log 2>&1
 	convert $(BUILD)/9_final.png -resize 400x -colors 64 runs/route.png
 
+# HOLD LOSS
+# How much hold slack at the fast corner each endpoint lost from the global route to the routed extraction, read
+# from the global-route and routed databases of the last run (runs/sixth_route.rst). hold-loss-bad shows that the
+# comparison fails on a report line it cannot read.
+.PHONY: hold-loss hold-loss-bad
+hold-loss:
+	@mkdir -p $(LOGS)
+	HOLD_ODB=$(BUILD)/8_1_groute.odb HOLD_SPEF= HOLD_REPORT=$(BUILD)/reports/hold_groute.txt \
+		$(OPENROAD_RUN) flow/hold_loss.tcl > $(LOGS)/hold_loss_groute.log 2>&1 & first=$$!; \
+	HOLD_ODB=$(BUILD)/8_route.odb HOLD_SPEF=$(BUILD)/8_route.spef HOLD_REPORT=$(BUILD)/reports/hold_route.txt \
+		$(OPENROAD_RUN) flow/hold_loss.tcl > $(LOGS)/hold_loss_route.log 2>&1 & second=$$!; \
+	wait $$first && wait $$second || { grep -h FAIL $(LOGS)/hold_loss_*.log; exit 1; }
+	python3 flow/hold_loss.py $(BUILD)/reports/hold_groute.txt $(BUILD)/reports/hold_route.txt \
+		| tee $(BUILD)/reports/hold_loss.txt
+
+hold-loss-bad:
+	@mkdir -p build/hold_loss_bad
+	sed '8s/)$$/) extra/' $(BUILD)/reports/hold_route.txt > build/hold_loss_bad/hold_route.txt
+	! python3 flow/hold_loss.py $(BUILD)/reports/hold_groute.txt build/hold_loss_bad/hold_route.txt
+
 # CELLS BY UNIT
 # A hierarchical synthesis of the same RTL gives each unit's share of the cells, for the size estimate in runs/.
 .PHONY: unit-cells
