@@ -60,7 +60,10 @@ def main():
     # With a margin M at the global route, an endpoint keeps max(slack, M) there and misses if it loses more.
     need = max((first[name] - second[name] for name in common if first[name] - second[name] > first[name]),
                default=0.0)
-    print(f'hold_loss: with every endpoint at {need:.1f} ps or more at the global route, none would have missed')
+    if need > 0.0:
+        print(f'hold_loss: with every endpoint at {need:.1f} ps or more at the global route, none would have missed')
+    else:
+        print('hold_loss: no endpoint lost more than its global-route slack')
 
 if __name__ == '__main__':
     main()
