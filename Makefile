@@ -300,14 +300,16 @@ check-vt-bad:
 # Rebuilds every stage to GDS and the views, then runs the sign-off command and our own scripts on the final design
 # side by side, our scripts with a log of their own. The command's figures go to runs/signoff.csv. Our scripts run
 # whatever its verdict, and the target fails if either does.
-# RELEASE=1 adds the release bars (nothing may be open).
+# RELEASE=1 runs the release bars instead of recording (nothing may be open): the command compares a release's
+# figures with runs/signoff.csv and will not write the record in the same run, so a release follows a recorded run
+# whose runs/signoff.csv is committed.
 .PHONY: signoff
 signoff: views
 	status=0; \
 	( $(MAKE) --no-print-directory -k xcheck xcheck-netlist NETLIST=$(BUILD)/9_final.v latency \
 		latency-netlist NETLIST=$(BUILD)/9_final.v check-vt VT_ODB=$(BUILD)/9_final.odb scan-sim scan-sim-bad \
 		check-floorplan PLACED_ODB=$(BUILD)/9_final.odb > $(LOGS)/own_checks.log 2>&1 ) & own=$$!; \
-	$(SIGNOFF) run signoff/mfe.toml --out build/signoff/mfe -j $(THREADS) --record $(if $(filter 1,$(RELEASE)),--release) || status=1; \
+	$(SIGNOFF) run signoff/mfe.toml --out build/signoff/mfe -j $(THREADS) $(if $(filter 1,$(RELEASE)),--release,--record) || status=1; \
 	wait $$own || { status=1; echo "own checks FAILED, see $(LOGS)/own_checks.log"; }; \
 	cat $(LOGS)/own_checks.log; \
 	exit $$status
