@@ -104,3 +104,17 @@ without the macros (4,984.8 um2).
      - 0 router markers, routed database equal to run 6's; sign-off DRC
        and LVS pass; the ECO's route stopped at 1,209 markers
      - ``fifth_route.rst``
+   * - 8
+     - 38a6232 (built), 4208ff6 (recorded), 39b74c8 (released)
+     - GDS, views, a recorded sign-off and the release, from a fresh clone
+       with an empty ``build/``; hold repair on the global route aimed at
+       15 ps
+     - 81,558 (synthesis), 105,980 final (13,010 hold buffers)
+     - 12,601.6
+     - +3.2 (sign-off, SS)
+     - 0 (sign-off, SS)
+     - +4.7 at FF, +14.0 at TT, +20.4 at SS (sign-off)
+     - 0
+     - 0 router markers after five passes, 2 h 4 min; sign-off DRC and LVS
+       pass; SIGNOFF PASS
+     - ``sixth_route.rst``
