@@ -140,7 +140,9 @@ The run, step by step
   ``runs/signoff.csv`` was committed from it, with the Makefile's fix
   (39b74c8).
 - 18:02 UTC: ``make signoff THREADS=8 RELEASE=1`` on 39b74c8 in the same
-  clone: the sign-off command with ``--release``, SIGNOFF PASS.
+  clone: the sign-off command with ``--release``, SIGNOFF PASS, and our own
+  scripts passed; 45 min 59 s (peak 15.0 GB), longer than the recorded run
+  because its own scripts rebuilt synthesis to the clock tree, as below.
 
 While the release run went on, a ``make picture THREADS=2`` was started in
 the same clone at about 18:04. A stage's stamp covers its command, and the

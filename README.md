@@ -4,7 +4,7 @@ Groton-MFE is the meshlet fetch and culling front end of one graphics processing
 
 <img src="runs/route.png" width="300" alt="Final layout of run 8: the eight vertex banks in two columns at the center, the index SRAM in the north-east and the queue SRAM at the south edge">
 
-Release 1.0 is **signed off**: `signoff run signoff/mfe.toml --release` gave `SIGNOFF PASS mfe: 30 passed; not applicable: frozen, antenna, levels, faults`, with `signoff/pending` empty and every own script passing beside the recorded run. The design is run 8 ([runs/sixth_route.rst](runs/sixth_route.rst)): commit 38a6232 built from an empty `build/` at eight threads to GDS and the views; its Liberty views were committed (4208ff6); `make signoff THREADS=8` on 4208ff6 recorded `runs/signoff.csv` with SIGNOFF PASS; `make signoff THREADS=8 RELEASE=1` on 39b74c8 released with the same verdict, the same input files (sign-off's hashes of the netlists, the final database, the GDS, the views and the sources) and the same figures. The three commits differ only in the committed views, the record and the Makefile's release switch. Run 8 closed the last open class, hold at FF (-3.2 ps in runs 6 and 7), by aiming the hold repair on the global route at 15 ps instead of 6, after a reading of how much hold slack the detailed route takes from each endpoint.
+Release 1.0 is **signed off**: `signoff run signoff/mfe.toml --release` gave `SIGNOFF PASS mfe: 30 passed; not applicable: frozen, antenna, levels, faults`, with `signoff/pending` empty and every own script passing beside the recorded and the release runs. The design is run 8 ([runs/sixth_route.rst](runs/sixth_route.rst)): commit 38a6232 built from an empty `build/` at eight threads to GDS and the views; its Liberty views were committed (4208ff6); `make signoff THREADS=8` on 4208ff6 recorded `runs/signoff.csv` with SIGNOFF PASS; `make signoff THREADS=8 RELEASE=1` on 39b74c8 released with the same verdict, the same input files (sign-off's hashes of the netlists, the final database, the GDS, the views and the sources) and the same figures. The three commits differ only in the committed views, the record and the Makefile's release switch. Run 8 closed the last open class, hold at FF (-3.2 ps in runs 6 and 7), by aiming the hold repair on the global route at 15 ps instead of 6, after a reading of how much hold slack the detailed route takes from each endpoint.
 
 Every figure below is from run 8's recorded sign-off (`build/signoff/mfe`, `runs/signoff.csv`, commit 4208ff6) or our own scripts beside it, unless the row says otherwise; the release run on 39b74c8 gave the same figures.
 
