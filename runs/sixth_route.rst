@@ -298,5 +298,7 @@ What was not done
 - The ``rebuilt`` check of run 8 compares the committed views with the
   build they came from; a second clean build of 39b74c8 was not run.
 - Setup at SS has 3.2 ps, less than the 19.0 ps of runs 6 and 7.
-- The test command was run again in a fresh clone only as recorded in the
-  README.
+
+The test command (``env -u HOME bash .ci/run``) passed in a fresh clone of
+612d943 (the record's commit, whose design files equal 39b74c8's) in
+10 min 8 s: ``4 passed, 0 failed``.
