@@ -74,11 +74,11 @@ stitch: place
 	$(call stage,stitch,$(BUILD)/5_place.odb $(BUILD)/1_synth_synchronisers.txt $(SDC_FUNC) flow/setup.tcl flow/scan_stitch.tcl,$(BUILD)/6_stitch.odb,$(OPENROAD_RUN) flow/scan_stitch.tcl)
 
 cts: stitch
-	$(call stage,cts,$(BUILD)/6_stitch.odb $(SDC_FUNC) flow/setup.tcl flow/cts.tcl,$(BUILD)/7_cts.odb,$(OPENROAD_RUN) flow/cts.tcl)
+	$(call stage,cts,$(BUILD)/6_stitch.odb $(SDC_FUNC) flow/setup.tcl flow/hold_repair.tcl flow/port_registers.tcl flow/cts.tcl,$(BUILD)/7_cts.odb,$(OPENROAD_RUN) flow/cts.tcl)
 
 # Global and detailed routing are stages of their own, so that a detailed route starts again from the guides.
 groute: cts
-	$(call stage,groute,$(BUILD)/7_cts.odb $(SDC_FUNC) flow/setup.tcl flow/groute.tcl,$(BUILD)/8_1_groute.odb,$(OPENROAD_RUN) flow/groute.tcl)
+	$(call stage,groute,$(BUILD)/7_cts.odb $(SDC_FUNC) flow/setup.tcl flow/hold_repair.tcl flow/groute.tcl,$(BUILD)/8_1_groute.odb,$(OPENROAD_RUN) flow/groute.tcl)
 
 route: groute
 	$(call stage,route,$(BUILD)/8_1_groute.odb flow/setup.tcl flow/droute.tcl,$(BUILD)/8_route.odb,$(OPENROAD_RUN) flow/droute.tcl)
@@ -92,7 +92,7 @@ ECO_REPAIR ?= 0
 ECO_RUN = ( EXTRACT_ODB=$(BUILD)/8_route.odb EXTRACT_SPEF=$(BUILD)/8_route.spef $(OPENROAD_RUN) flow/extract.tcl \
 	&& ECO_REPAIR=$(ECO_REPAIR) $(OPENROAD_RUN) flow/eco.tcl )
 eco: route
-	$(call stage,eco,$(BUILD)/8_route.odb $(SDC_FUNC) $(SDC_SHIFT) flow/setup.tcl flow/extract.tcl flow/eco.tcl flow/port_registers.tcl,$(BUILD)/8_2_eco.odb,$(ECO_RUN))
+	$(call stage,eco,$(BUILD)/8_route.odb $(SDC_FUNC) $(SDC_SHIFT) flow/setup.tcl flow/hold_repair.tcl flow/extract.tcl flow/eco.tcl flow/port_registers.tcl,$(BUILD)/8_2_eco.odb,$(ECO_RUN))
 
 finish: eco
 	$(call stage,finish,$(BUILD)/8_2_eco.odb flow/setup.tcl flow/finish.tcl,$(BUILD)/9_final.gds,$(OPENROAD_RUN) flow/finish.tcl)
@@ -122,6 +122,53 @@ hold-loss-bad:
 	@mkdir -p build/hold_loss_bad
 	sed '8s/)$$/) extra/' $(BUILD)/reports/hold_route.txt > build/hold_loss_bad/hold_route.txt
 	! python3 flow/hold_loss.py $(BUILD)/reports/hold_groute.txt build/hold_loss_bad/hold_route.txt
+
+# POWER BY GROUP
+# Sign-off's power check writes each instance's power on the workload at the typical corner. The table sums it by
+# clock tree, clock gates, registers, hold buffers, macros and the other cells of the final database. Its total is
+# the sum of the instance table. Sign-off's power_mw is larger by the macro power of the limits (power.macro_mw),
+# which it adds to what the macros' Liberty gives. power-groups-bad breaks one line of the table and must fail.
+POWER_ODB ?= $(BUILD)/9_final.odb
+POWER_INSTANCES ?= build/signoff/mfe/power/instances.tsv
+POWER_BAD := $(BUILD)/power_groups_bad
+
+.PHONY: power-groups power-groups-bad
+power-groups:
+	@mkdir -p $(LOGS) $(BUILD)/reports
+	POWER_ODB=$(POWER_ODB) POWER_INSTANCES=$(POWER_INSTANCES) POWER_REPORT=$(BUILD)/reports/power_groups.txt \
+		$(OPENROAD_RUN) flow/power_groups.tcl > $(LOGS)/power_groups.log 2>&1 \
+		|| { tail -n 5 $(LOGS)/power_groups.log; exit 1; }
+	@cat $(BUILD)/reports/power_groups.txt
+
+power-groups-bad:
+	@mkdir -p $(LOGS) $(POWER_BAD)
+	sed '100s/\t/ /' $(POWER_INSTANCES) > $(POWER_BAD)/instances.tsv
+	@if POWER_ODB=$(POWER_ODB) POWER_INSTANCES=$(POWER_BAD)/instances.tsv POWER_REPORT=$(POWER_BAD)/power_groups.txt \
+		$(OPENROAD_RUN) flow/power_groups.tcl > $(LOGS)/power_groups_bad.log 2>&1; then \
+		echo "power_groups passed the bad case in $(POWER_BAD)"; exit 1; \
+	fi
+	@grep -E '^FAIL' $(LOGS)/power_groups_bad.log
+	@grep -q '^FAIL power_groups: .* line 100: cannot read' $(LOGS)/power_groups_bad.log
+	@echo "power_groups failed on the bad case, as it must"
+
+# HOLD BUFFERS BY CLASS
+# The hold buffers of the final database, counted by where their chains end and what feeds them, from the netlist
+# alone without timing.
+# hold-classes-bad reads the stitched database, which has no hold buffers yet, and must fail.
+HOLD_CLASSES_REPORT ?= $(BUILD)/reports/hold_classes.txt
+.PHONY: hold-classes hold-classes-bad
+hold-classes:
+	@mkdir -p $(dir $(HOLD_CLASSES_REPORT))
+	HOLD_CLASSES_ODB=$(BUILD)/9_final.odb HOLD_CLASSES_REPORT=$(HOLD_CLASSES_REPORT) $(OPENROAD_RUN) flow/hold_classes.tcl
+
+hold-classes-bad:
+	@mkdir -p $(LOGS) build/hold_classes_bad
+	@if HOLD_CLASSES_ODB=$(BUILD)/6_stitch.odb HOLD_CLASSES_REPORT=build/hold_classes_bad/hold_classes.txt \
+		$(OPENROAD_RUN) flow/hold_classes.tcl > $(LOGS)/hold_classes_bad.log 2>&1; then \
+		echo "hold_classes passed a database without hold buffers"; exit 1; \
+	fi
+	@grep -E '^FAIL' $(LOGS)/hold_classes_bad.log
+	@echo "hold_classes failed on the bad case, as it must"
 
 # CELLS BY UNIT
 # A hierarchical synthesis of the same RTL gives each unit's share of the cells, for the size estimate in runs/.

@@ -1,4 +1,5 @@
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/hold_repair.tcl
 
 # FAST CORNER
 # The slow corner's Liberty is read by the setup, and the fast corner's goes beside it. Both scenes share the macros'
@@ -324,6 +325,23 @@ proc register_mean {block clock_net} {
     return [expr {$sum / $count}]
 }
 
+# Within 15 ps of the target arrival, the tap nearest the point; else the one nearest the target in time.
+proc nearest_tap {taps target point_x point_y} {
+    set best ""
+    set best_cost 0
+    foreach tap $taps {
+        lassign $tap net arrival x y
+        set distance [expr {abs($x - $point_x) + abs($y - $point_y)}]
+        set miss [expr {abs($arrival - $target)}]
+        set cost [expr {$miss <= 15.0 ? $distance : 1e12 + $miss}]
+        if {$best eq "" || $cost < $best_cost} {
+            set best $tap
+            set best_cost $cost
+        }
+    }
+    return $best
+}
+
 set mean [register_mean $block $clock_net]
 set target [expr {$mean - $macro_lead - $macro_buffer_delay}]
 # Buffers of the ungated register tree, by the arrival at their outputs.
@@ -349,20 +367,7 @@ foreach entry $macro_clocks {
     set pin_box [$iterm getBBox]
     set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
     set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-    # Within 15 ps of the target, the nearest tap; else the one nearest the target in time.
-    set best ""
-    set best_cost 0
-    foreach tap $taps {
-        lassign $tap net arrival x y
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        set miss [expr {abs($arrival - $target)}]
-        set cost [expr {$miss <= 15.0 ? $distance : 1e12 + $miss}]
-        if {$best eq "" || $cost < $best_cost} {
-            set best $tap
-            set best_cost $cost
-        }
-    }
-    lassign $best net arrival
+    lassign [nearest_tap $taps $target $pin_x $pin_y] net arrival
     set name macro_clock_buffer_$index
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_buffer] $name]
     set buffered [odb::dbNet_create $block macro_clock_$index]
@@ -383,6 +388,54 @@ foreach entry $macro_clocks {
     incr index
 }
 detailed_placement
+estimate_parasitics -placement
+
+# EARLIER WRITE CLOCKS
+# The macros hold each input 50 ps after their clock, and at the fast corner the 40 ps lead above is about 15 ps.
+# In run 8 the banks' write inputs and the index SRAM's data inputs then took 2,700 hold buffers, against 534 ps or
+# more of setup slack at the slow corner on the banks' write inputs. A clock pin whose inputs have setup slack to
+# spare moves to an earlier tap, by the slack less a reserve of 120 ps for the routes, and by at most 130 ps. The
+# register file's write pins start with w and its read pins with r; a single-port macro's clk takes all its inputs.
+set write_lead_limit 130.0
+set setup_reserve 120.0
+proc clocked_inputs {iterm} {
+    set clock_pin [[$iterm getMTerm] getName]
+    set inputs {}
+    foreach other [[$iterm getInst] getITerms] {
+        if {![$other isInputSignal] || [$other getNet] eq "NULL"} continue
+        set name [[$other getMTerm] getName]
+        if {$name in {clk rclk wclk}} continue
+        if {$clock_pin eq "clk" || [string index $name 0] eq [string index $clock_pin 0]} {
+            lappend inputs $other
+        }
+    }
+    return $inputs
+}
+set index 0
+foreach entry $macro_clocks {
+    lassign $entry iterm
+    set macro_name [[$iterm getInst] getName]
+    set pin_name [[$iterm getMTerm] getName]
+    set slack 1e9
+    foreach input [clocked_inputs $iterm] {
+        set slack [expr {min($slack, [get_property [sta::find_pin "$macro_name/[[$input getMTerm] getName]"] slack_max])}]
+    }
+    set lead [expr {min($write_lead_limit, $slack - $setup_reserve)}]
+    set buffer [$block findInst macro_clock_buffer_$index]
+    incr index
+    if {$lead <= $macro_lead + 10.0} continue
+    set input [$buffer findITerm A]
+    set old_tap [$input getNet]
+    set tap_arrival [get_property [sta::find_pin "[$buffer getName]/A"] arrival_max_rise]
+    set pin_arrival [get_property [sta::find_pin "$macro_name/$pin_name"] arrival_max_rise]
+    set wanted [expr {$mean - $lead - ($pin_arrival - $tap_arrival)}]
+    lassign [$buffer getLocation] buffer_x buffer_y
+    lassign [nearest_tap $taps $wanted $buffer_x $buffer_y] net arrival
+    $input disconnect
+    $input connect $net
+    puts [format "CTS %s/%s: setup slack %.1f ps on its inputs, lead %.1f ps, tap %s (%.1f ps, wanted %.1f ps)" \
+        [string map {\\ {}} $macro_name] $pin_name $slack $lead [$net getName] $arrival $wanted]
+}
 estimate_parasitics -placement
 foreach entry $macro_clocks {
     lassign $entry iterm
@@ -456,6 +509,59 @@ proc buffer_step {block source flop index} {
     return $net
 }
 
+# Clock nets from a leaf up to its port, and the arrival at the deepest net that two leaves share.
+proc clock_ancestors {net} {
+    set nets {}
+    for {set depth 0} {$depth < 64} {incr depth} {
+        lappend nets [$net getName]
+        if {[llength [$net getBTerms]]} break
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} break
+        set input [$driver findITerm A]
+        if {$input eq "NULL"} {
+            set input [$driver findITerm CLK]
+        }
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} break
+        set net [$input getNet]
+    }
+    return $nets
+}
+
+proc net_arrival {block name} {
+    foreach iterm [[$block findNet $name] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [get_property [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
+        }
+    }
+    return 0.0
+}
+
+proc shared_arrival {first second} {
+    global ancestors arrivals block
+    foreach leaf [list $first $second] {
+        if {![dict exists $ancestors $leaf]} {
+            dict set ancestors $leaf [clock_ancestors [$block findNet $leaf]]
+        }
+    }
+    set above [dict get $ancestors $second]
+    foreach name [dict get $ancestors $first] {
+        if {$name in $above} {
+            if {![dict exists $arrivals $name]} {
+                dict set arrivals $name [net_arrival $block $name]
+            }
+            return [dict get $arrivals $name]
+        }
+    }
+    return 0.0
+}
+set ancestors [dict create]
+set arrivals [dict create]
+
 set chain_count [llength [lsearch -all [lmap bterm [$block getBTerms] {$bterm getName}] {scan_in*}]]
 set chain_file [open $results/7_scan_chains.txt w]
 puts $chain_file "# chain clock length, then one flop a line from scan_in to scan_out, ordered by clock leaf"
@@ -497,23 +603,36 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         dict lappend leaves [$leaf getName] [list $position $inst]
         incr position
     }
-    # Leaves are walked from the chain's head to the nearest leaf not yet taken, and the flops of a leaf from the
-    # previous flop to the nearest one left, so that no step jumps across the block.
+    # The first leaf is the one nearest the chain's head. Each later leaf is the one that shares the longest stretch of
+    # the tree with the leaf before it, and among those within 5 ps of it the nearest, so that a step from one leaf to
+    # the next crosses as little of the tree as the chain allows. The derates of the unshared part are what a step
+    # between leaves pays in hold: in run 8, 91% of the 2,461 steps between gated leaves took hold buffers.
+    # The flops of a leaf are taken from the previous flop to the nearest one left.
     lassign [chain_head_point $block $chain $first] at_x at_y
     set order {}
     set remaining [dict keys $leaves]
+    set previous_leaf ""
     while {[llength $remaining]} {
-        set best ""
-        set best_distance 0
+        set candidates {}
         foreach leaf $remaining {
             set flops [lmap flop [dict get $leaves $leaf] {lindex $flop 1}]
             lassign [centre_of $flops] x y
             set distance [expr {abs($x - $at_x) + abs($y - $at_y)}]
+            set shared [expr {$previous_leaf eq "" ? 0.0 : [shared_arrival $previous_leaf $leaf]}]
+            lappend candidates [list $leaf $shared $distance]
+        }
+        set longest [tcl::mathfunc::max {*}[lmap candidate $candidates {lindex $candidate 1}]]
+        set best ""
+        set best_distance 0
+        foreach candidate $candidates {
+            lassign $candidate leaf shared distance
+            if {$shared < $longest - 5.0} continue
             if {$best eq "" || $distance < $best_distance} {
                 set best $leaf
                 set best_distance $distance
             }
         }
+        set previous_leaf $best
         set remaining [lsearch -all -inline -not -exact $remaining $best]
         set flops [lmap flop [dict get $leaves $best] {lindex $flop 1}]
         while {[llength $flops]} {
@@ -611,6 +730,60 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns -max
 
+source [file dirname [info script]]/port_registers.tcl
+
+# USEFUL SKEW
+# The index packer's row register ends the worst setup paths at the slow corner (run 8: -32.3 ps at the global
+# route, a queue pointer bit through the rotator to the row bits), while its own paths into the index SRAM have over
+# 400 ps to spare. A gated branch whose registers miss a setup target of 40 ps on their inputs, and whose outputs have
+# room, gets delay buffers ahead of its gate: as many as the shortfall needs, no more than the outputs' slack less a
+# reserve of 100 ps allows, and at most three. Branches with port registers keep their place, since the port budgets
+# count from the mean arrival.
+set skew_target 40.0
+set skew_reserve 100.0
+set skew_limit 3
+set on_ports [dict create]
+foreach name [port_registers $block] {
+    dict set on_ports $name 1
+}
+set inputs_slack [dict create]
+set outputs_slack [dict create]
+set with_ports [dict create]
+foreach inst [$block getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]]} continue
+    lassign [branch_of [[$inst findITerm CLK] getNet]] kind gate
+    if {$kind ne "gate"} continue
+    set name [$inst getName]
+    if {[dict exists $on_ports $name]} {
+        dict set with_ports $gate 1
+    }
+    set input [get_property [sta::find_pin "$name/D"] slack_max]
+    set output [get_property [sta::find_pin "$name/QN"] slack_max]
+    if {![dict exists $inputs_slack $gate] || $input < [dict get $inputs_slack $gate]} {
+        dict set inputs_slack $gate $input
+    }
+    if {![dict exists $outputs_slack $gate] || $output < [dict get $outputs_slack $gate]} {
+        dict set outputs_slack $gate $output
+    }
+}
+set skewed 0
+dict for {gate input} $inputs_slack {
+    if {$input >= $skew_target || [dict exists $with_ports $gate]} continue
+    set output [dict get $outputs_slack $gate]
+    set count [expr {min($skew_limit, int(ceil(($skew_target - $input) / $buffer_delay)), int(floor(($output - $skew_reserve) / $buffer_delay)))}]
+    if {$count < 1} continue
+    for {set k 0} {$k < $count} {incr k} {
+        add_delay $block $delay_cell [[$block findInst $gate] findITerm CLK] clock_skew_$skewed
+        incr skewed
+    }
+    puts [format "CTS useful skew: %d delay buffers ahead of %s (inputs %.1f ps, outputs %.1f ps)" $count \
+        [string map {\\ {}} $gate] $input $output]
+}
+if {$skewed} {
+    detailed_placement
+    estimate_parasitics -placement
+}
+
 # TIMING REPAIR
 # Setup and hold are repaired at both corners. In the first run, setup lost 60 ps from these estimates to the global
 # route's wires, so setup is repaired with a margin of 30 ps here. A step from QN to SI on one leaf has about 8 ps
@@ -619,7 +792,7 @@ report_tns -max
 # the ECO.
 set buffers_before [llength [$block getInsts]]
 repair_timing -setup -skip_pin_swap -setup_margin 30
-repair_timing -hold -hold_margin 5
+repair_hold 5
 detailed_placement
 set buffers_after [llength [$block getInsts]]
 puts "CTS repair added [expr {$buffers_after - $buffers_before}] cells"
@@ -678,44 +851,6 @@ foreach entry $slews {
 }
 puts [format "CTS clock pins %d, slew at the slow corner up to %.1f ps (%s), %d over 60 ps" [llength $slews] \
     [lindex $slews end 0] [string map {\\ {}} [lindex $slews end 1]] $over]
-
-# Registers that a port reaches, or that reach a port, through logic alone. scan_en reaches every flop but is held
-# in both modes.
-proc port_registers {block} {
-    set found [dict create]
-    foreach bterm [$block getBTerms] {
-        if {[$bterm getName] in {clk pclk scan_en} || [$bterm getSigType] in {POWER GROUND}} continue
-        set net [$bterm getNet]
-        if {$net eq "NULL"} continue
-        set pending [list $net]
-        set seen [dict create]
-        set forward [expr {[$bterm getIoType] eq "INPUT"}]
-        while {[llength $pending]} {
-            set net [lindex $pending end]
-            set pending [lrange $pending 0 end-1]
-            if {[dict exists $seen [$net getId]]} continue
-            dict set seen [$net getId] 1
-            foreach iterm [$net getITerms] {
-                if {$forward != [$iterm isInputSignal]} continue
-                set inst [$iterm getInst]
-                set master [[$inst getMaster] getName]
-                if {[string match SDF* $master]} {
-                    if {[[$iterm getMTerm] getName] ne "SE"} {
-                        dict set found [$inst getName] 1
-                    }
-                    continue
-                }
-                if {[[$inst getMaster] isBlock] || [regexp {^(DFF|ICG|TIE)} $master]} continue
-                foreach other [$inst getITerms] {
-                    if {[$other getNet] ne "NULL" && ($forward ? [$other isOutputSignal] : [$other isInputSignal])} {
-                        lappend pending [$other getNet]
-                    }
-                }
-            }
-        }
-    }
-    return [dict keys $found]
-}
 
 set sums [dict create clk 0.0 pclk 0.0]
 set counts [dict create clk 0 pclk 0]

@@ -55,6 +55,7 @@ if {$step eq "stage"} {
 }
 
 source [file dirname $script]/setup.tcl
+source [file dirname $script]/hold_repair.tcl
 
 # DETAILED ROUTE STEP
 if {$step eq "route"} {
@@ -324,7 +325,7 @@ if {$::env(ECO_REPAIR) && ($worst < 0.0 || $electrical > 0 || [llength $early_re
     }
     repair_design
     repair_timing -setup -skip_pin_swap -setup_margin 5
-    repair_timing -hold -hold_margin 4
+    repair_hold 4
     foreach inst [$block getInsts] {
         if {[dict exists $before [$inst getName]] && [lindex [dict get $before [$inst getName]] 0] eq [[$inst getMaster] getName]} {
             if {[$inst getPlacementStatus] eq "PLACED"} {

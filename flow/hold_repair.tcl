@@ -1,0 +1,10 @@
+# The kit's hold cells (HB1xp67 to HB4xp67) fall under *xp* in the don't-use list. They are freed for hold repair
+# alone, in RVT, where a cell buys the most delay for its area and leakage: at the fast corner HB4xp67 gives about
+# 34 ps against 13 ps for BUFx2, at 1.4 times its area. In run 8's clock-tree database, stripped of its 8,978 BUFx2
+# hold buffers, the same repair took 4,279 HB4xp67 instead.
+proc repair_hold {margin} {
+    set hold_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}]
+    unset_dont_use $hold_cells
+    repair_timing -hold -hold_margin $margin
+    set_dont_use $hold_cells
+}
