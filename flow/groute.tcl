@@ -76,7 +76,10 @@ proc report_scenes {label} {
 # slack, whichever was larger. The repair aims at 15 ps, since each round ended 2 to 3 ps short of its aim once the
 # new buffers were legalised. In that reading about 2,800 endpoints had less than 15 ps at the global route; hold
 # buffers go in only where setup keeps its slack.
+# Setup margin: each round ends at about its aim (run 8: +3.4 ps here after an aim of 10 ps, +3.2 ps at sign-off),
+# and the design keeps 15 ps at sign-off, so the repair aims at 20 ps.
 set hold_margin 15
+set setup_margin 20
 estimate_parasitics -global_routing
 report_scenes "after global route"
 report_checks -path_delay max -scenes slow -format full_clock_expanded -fields {slew cap fanout} -digits 1 \
@@ -85,7 +88,7 @@ set cells_before [llength [$block getInsts]]
 set start [clock seconds]
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -skip_pin_swap -setup_margin 10
+repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
 repair_hold $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion_incremental.rpt
@@ -96,7 +99,7 @@ global_route -end_incremental -congestion_report_file $reports/route_congestion_
 estimate_parasitics -global_routing
 report_scenes "after the first repair"
 global_route -start_incremental
-repair_timing -setup -skip_pin_swap -setup_margin 10
+repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
 repair_hold $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion_incremental.rpt
