@@ -792,7 +792,7 @@ if {$skewed} {
 # the ECO.
 set buffers_before [llength [$block getInsts]]
 repair_timing -setup -skip_pin_swap -setup_margin 30
-repair_hold 5
+repair_hold 5 30
 detailed_placement
 set buffers_after [llength [$block getInsts]]
 puts "CTS repair added [expr {$buffers_after - $buffers_before}] cells"

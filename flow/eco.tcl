@@ -325,7 +325,7 @@ if {$::env(ECO_REPAIR) && ($worst < 0.0 || $electrical > 0 || [llength $early_re
     }
     repair_design
     repair_timing -setup -skip_pin_swap -setup_margin 5
-    repair_hold 4
+    repair_hold 4 5
     foreach inst [$block getInsts] {
         if {[dict exists $before [$inst getName]] && [lindex [dict get $before [$inst getName]] 0] eq [[$inst getMaster] getName]} {
             if {[$inst getPlacementStatus] eq "PLACED"} {

@@ -89,7 +89,7 @@ set start [clock seconds]
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
-repair_hold $hold_margin
+repair_hold $hold_margin $setup_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion_incremental.rpt
 
@@ -100,7 +100,7 @@ estimate_parasitics -global_routing
 report_scenes "after the first repair"
 global_route -start_incremental
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
-repair_hold $hold_margin
+repair_hold $hold_margin $setup_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion_incremental.rpt
 puts "ROUTE repair on the global route added [expr {[llength [$block getInsts]] - $cells_before}] cells in [expr {[clock seconds] - $start}] s"
