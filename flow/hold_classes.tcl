@@ -19,7 +19,7 @@ proc is_hold {inst} {
 }
 
 proc is_repeater {inst} {
-    return [regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]
+    return [regexp {^(BUF|INV|CKINV|HB[1-4]xp67)} [[$inst getMaster] getName]]
 }
 
 proc is_flop {inst} {

@@ -10,6 +10,24 @@ synth = "$build/1_synth.v"
 odb = "$build/9_final.odb"
 gds = "$build/9_final.gds"
 
+# RELEASE 1.1
+# Own goals of this release against release 1.0 (run 8): less area and power than 1.0, and setup and hold margin back.
+[[goal]]
+figure = "cell_area_um2"
+max = 16619
+
+[[goal]]
+figure = "power_mw"
+max = 100.48
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.015
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.008
+
 # MODES
 [[mode]]
 name = "func"

@@ -1,0 +1,271 @@
+Seventh route
+=============
+
+Release 1.0 (run 8) carried 13,010 hold buffers in 105,980 cells, kept
++3.2 ps of setup at SS and +4.7 ps of hold at FF, and spent 62 minutes in
+the hold repair on the global route. Release 1.1 recovers that area at its
+cause. Runs 9 are trials of the clock-tree and global-route stages on run
+8's synthesis and placement, and run 10 is the clean build of the chosen
+flow. Figures come from the stage logs in ``build/mfe/logs`` and from the
+sign-off command's reports.
+
+Where run 8 spent its hold buffers
+----------------------------------
+
+``make hold-classes`` follows each hold buffer of run 8's final database to
+the pins its chain ends on and back to what feeds it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Hold buffers
+     - Endpoints
+     - Buffers an endpoint, mean (largest)
+   * - Macro inputs (SRAM and register-file write data, write address)
+     - 3,659
+     - 868
+     - 4.1 to 5.5 on the write pins (6)
+   * - Scan steps across leaves, one side behind a clock gate
+     - 3,534
+     - 2,250
+     - 1.75 (6)
+   * - Input port paths (2,465 on ``axi_rdata``)
+     - 2,730
+     - 617
+     - 4.8 on ``axi_rdata`` (7)
+   * - D pins behind clock gates (769 in ``u_index_pack``)
+     - 1,265
+     - 1,849
+     - 1.0 to 2.1 (5)
+   * - D pins on ungated leaves
+     - 455
+     - 473
+     - 1.18 (4)
+   * - Scan steps across ungated leaves, on one leaf, chain heads
+     - 201
+     - 185
+     - 1.0 to 4.4 (6)
+   * - Shared by several classes, or ending on logic
+     - 1,166
+     -
+     -
+
+Of the 18,080 scan steps on one leaf, 59 took a buffer; of the 2,461 steps
+between leaves where a clock gate stood on one side, 91%. At FF the gated
+branches do not arrive late on average (their mean lies within 8 ps of the
+launching flops'), but the 5% derates on the part of the tree that two
+flops do not share make 13 to 20 ps of skew between leaves of one gate's
+family and 28 to 40 ps between a gated and an ungated leaf, since those
+paths part near the root of a 470 ps tree.
+
+The same reading in delay: run 8's clock-tree database, stripped of its
+8,978 hold buffers and timed at FF with the stage's margin of 5 ps, was
+74.6 ns short over 3,961 endpoints. The register file's write data took
+16.1 ns of it, the index SRAM's write data 11.7 ns, the AXI read-data port
+registers 24.3 ns, and scan steps into ``u_gather``, ``u_fill_xbar`` and
+``u_tri_pack`` 10.4 ns. The macros hold each input 50 ps after their clock,
+and their clock pins were to lead the registers by 40 ps at SS, but the
+buffers' own delay left between -2 and +28 ps.
+
+Changes
+-------
+
+- Hold cells (``flow/hold_repair.tcl``). The stock don't-use list bans
+  ``*xp*``, and with it ``HB1xp67`` to ``HB4xp67``. The hold repair now
+  frees the RVT hold cells for itself alone and bans them again after it,
+  so that no other repair uses them as buffers. On run 8's stripped
+  clock-tree database the same repair took 4,279 ``HB4xp67`` instead of
+  8,588 ``BUFx2`` (67 s against 79 s), with equal slack after it.
+- Earlier write clocks (``flow/cts.tcl``, *Earlier write clocks*). After
+  each macro clock pin has its buffer, a pin whose inputs keep setup slack
+  at SS moves to an earlier tap of the tree, by that slack less 120 ps for
+  the routes, and by at most 130 ps. The banks' write clocks took the full
+  130 ps (their inputs had 588 to 672 ps), their read clocks 59 to 104 ps,
+  the index SRAM 66 ps; the queue SRAM, whose write data had 76 ps, stays.
+- Scan chains along the tree (``flow/cts.tcl``, *Chain order by leaf*).
+  Each chain still takes its flops leaf by leaf, but the next leaf is the
+  one that shares the longest stretch of the tree with the last, and only
+  among those the nearest. Steps over 20 um rose from 141 to 304 (each gets
+  its buffer, as before); the leaf changes stay at 2,852.
+- Useful skew (``flow/cts.tcl``, *Useful skew*). A gated branch whose
+  registers' inputs miss 40 ps of setup at SS and whose outputs have room
+  gets up to three delay buffers ahead of its gate. It took three ahead of
+  ``u_index_pack.u_row_gate`` (the row register, run 8's worst path, inputs
+  -35.3 ps, outputs 547.6 ps) and of ``u_gather.u_ar_gate`` (-71.3 ps and
+  641.8 ps), one each ahead of ``u_gather.u_read_gate`` and
+  ``u_gather.u_move_gate``. Branches with port registers are left alone.
+- Setup margin on the global route (``flow/groute.tcl``). Each repair round
+  ends at about its aim, so the aim rises from 10 to 20 ps for a design
+  that keeps 15 ps at sign-off.
+
+The hold margin of the global route stays at 15 ps. A margin of 18 ps found
+10,662 endpoints under it on the new tree (2,048 under 15 ps): the steps on
+one leaf sit between 15 and 20 ps there, and lose almost nothing in the
+detailed route.
+
+Judged at the global route
+--------------------------
+
+Every trial starts from run 8's stitched database (the same synthesis,
+floorplan and placement). Clock tree v1 has the hold cells and the earlier
+macro clocks; v2 adds the chain order and the useful skew. Hold cells are
+the repair's ``hold`` instances in the global-route database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Clock tree
+     - Margins (hold, setup)
+     - Hold cells after the tree
+     - Hold cells after the global route
+     - Repair on the global route
+     - Setup at SS
+     - Hold at FF
+   * - run 8
+     - stock cells
+     - 15, 10 ps
+     - 8,978 ``BUFx2``
+     - 12,984 ``BUFx2``
+     - 4,055 cells, 3,721 s
+     - +3.4 ps
+     - +12.6 ps
+   * - 9A
+     - v1
+     - 15, 10 ps
+     - 3,184 ``HB4xp67``
+     - 5,620
+     - 2,457 cells, 858 s
+     - +11.3 ps
+     - +13.5 ps
+   * - 9B
+     - v1
+     - 10, 10 ps
+     - 3,184
+     - 4,512
+     - 1,350 cells, 568 s
+     - +9.6 ps
+     - +10.0 ps
+   * - 9C
+     - v2
+     - 15, 10 ps
+     - 1,786
+     - 4,064
+     - 2,298 cells, 807 s
+     - +10.0 ps
+     - +13.9 ps
+   * - 9D
+     - v2
+     - 18, 10 ps
+     - 1,786
+     - stopped: 10,662 endpoints under 18 ps
+     -
+     -
+     -
+   * - 9E
+     - v2
+     - 15, 20 ps
+     - 1,786
+     - 4,081
+     - 2,363 cells, 1,160 s
+     - +0.3 ps
+     - +14.7 ps
+   * - 9F
+     - v2, hold repair keeping the setup margin
+     - 15, 20 ps
+     - 1,786
+     - 4,082
+     - 2,359 cells, 902 s
+     - +20.3 ps
+     - +14.7 ps
+
+Before its repair, the first global route of v2 read -16.3 ps of setup at
+SS (v1 -44.2 ps, run 8 -32.3 ps); the index packer's row register no longer
+ends the worst paths, which now lie in ``u_gather`` and the FMA pipes. No
+trial overflowed (v2: M2 52.5%, M3 61.6%, M4 40.4%, M5 39.1%, M6 17.3%, M7
+11.6%).
+
+In trial 9E the setup repair reached +20.3 ps in both rounds, and the hold
+repair after it took the slow corner back to +0.3 ps: it keeps a path's
+setup slack above zero, not above the stage's margin, and one ``HB4xp67``
+(111.7 ps at SS) in ``u_r_in.skid_empty_q_reg`` to
+``u_fill_xbar.look_index[21]_reg`` took the rest. The hold cells cost
+about three times their fast-corner delay at SS, so ``repair_hold`` now
+passes the stage's setup margin to the hold repair (30 ps at the tree,
+20 ps on the global route, 5 ps in the ECO). On clock tree v1, stripped of
+its hold cells, the repair with that margin took 3,093 cells (3,184
+without it).
+
+Power by group
+--------------
+
+``make power-groups`` sums sign-off's power of each instance on the
+workload (typical corner) by group. For run 8 (recorded sign-off on
+4208ff6):
+
+.. code-block:: text
+
+   group                  cells  internal mW  switching mW  leakage mW  total mW  share
+   clock tree              3178        4.348         3.438       0.016     7.802  10.8%
+   clock gates              165        0.071         0.004       0.000     0.075   0.1%
+   registers              20946        7.465         0.325       0.060     7.849  10.8%
+   hold buffers           13010        0.188         0.135       0.002     0.325   0.4%
+   macros                    10       51.487         0.069       1.289    52.845  72.9%
+   combinational          68681        1.329         2.175       0.086     3.589   5.0%
+   tap, fill and decap   503734        0.000         0.000       0.000     0.000   0.0%
+   total                 609724       64.887         6.147       1.452    72.486 100.0%
+
+Sign-off's ``power_mw`` of 100.49 mW is this total and the 28.0 mW that the
+specification assumes for the macros (4.0 mW for each 64x256 SRAM, 2.5 mW
+for each bank), which sign-off adds to what their typical views give. The
+macros are 80.8 mW of it. The hold buffers were 0.3 mW, so their recovery
+shows in area more than in power.
+
+Of the clock tree's 7.8 mW, the leaves that drive the 21,129 clock pins
+take 4.4 mW, the buffers above them 2.1 mW, and the delay buffers that
+bring the early branches to the latest 0.9 mW (150 of ours, 0.45 mW, and 42
+of the tree builder's, 0.43 mW). Shortening the latest branch instead would
+save at most that 0.9 mW (0.9% of the total), so the tree's balance was
+left as it is in this release.
+
+Trial 9F is the flow of commit 93abb57. Its hold cells by class, read
+from its global-route database by ``flow/hold_classes.tcl`` as run 8's
+were from the final one:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Run 8, final
+     - Trial 9F, global route
+   * - Macro inputs
+     - 3,659
+     - 3
+   * - Scan steps across leaves, one side gated
+     - 3,534 (91% of 2,461 steps)
+     - 896 (41% of 2,228 steps)
+   * - Input port paths
+     - 2,730 (2,465 on ``axi_rdata``)
+     - 1,142 (986 on ``axi_rdata``)
+   * - D pins behind clock gates
+     - 1,265
+     - 924 (511 in ``u_index_pack``)
+   * - D pins on ungated leaves
+     - 455
+     - 367
+   * - Other scan steps
+     - 201
+     - 186
+   * - Shared by several classes, or ending on logic
+     - 1,166
+     - 565
+   * - Total
+     - 13,010 ``BUFx2``
+     - 4,083 (4,082 ``HB4xp67``)
+
+The read-data port registers are now the largest class: with an input
+minimum of 0 ps against the mean arrival and the registers up to 39 ps
+behind that mean at SS, each still takes about two hold cells. They sit at
+the west edge, far down the tree; an earlier tap for them, as for the
+macros, is the next step and was not tried.

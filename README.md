@@ -52,6 +52,8 @@ The project needs the machine's `signoff` command, which is its sign-off: only `
 | `make signoff` | The whole flow from synthesis to GDS and the views (`build/views`), then the sign-off command with `--record` and our own scripts on the final design beside it; `RELEASE=1` runs the release bars instead of recording, after a recorded run. Run 8 took 3 h 48 min from an empty `build/` to the views at 8 threads and 35 min for the sign-off. Keep `THREADS` the same for every make in one build: a stage runs again when its command or its inputs change, and the thread count is part of the command. The ECO's repair is off unless `ECO_REPAIR=1` is given, since its route has not converged; it needs the machine to itself (40.0 GB at the detailed route's peak) |
 | `make views` | The hand-off views from the final database, one session for each corner, the stand-alone SDCs for each mode and corner, and their read-back (`views-check`, with the bad case `views-check-bad` that must fail) |
 | `make hold-loss` | Hold slack at FF for each endpoint on the global-route database and on the routed extraction, and what the detailed route took from each (`hold-loss-bad` must fail) |
+| `make hold-classes` | The final database's hold buffers counted by where their chains end (scan steps on one leaf or across leaves, D pins behind a clock gate or not, ports, macro inputs) in `build/mfe/reports/hold_classes.txt`; `hold-classes-bad` must fail |
+| `make power-groups` | Sign-off's power of each instance on the workload, summed by clock tree, clock gates, registers, hold buffers, macros and other cells, in `build/mfe/reports/power_groups.txt`; `power-groups-bad` must fail |
 | `make unit-cells` | A hierarchical synthesis that gives the cells of each unit in `runs/unit_cells.txt` |
 | `make picture` | The routed picture in `runs/route.png`, drawn from the final database |
 | `make ci-flow` | The flow through global placement, with the constraint, macro, supply, floorplan and scan checks |
