@@ -391,11 +391,12 @@ detailed_placement
 estimate_parasitics -placement
 
 # EARLIER WRITE CLOCKS
-# The macros hold each input 50 ps after their clock, and at the fast corner the 40 ps lead above is about 15 ps.
-# In run 8 the banks' write inputs and the index SRAM's data inputs then took 2,700 hold buffers, against 534 ps or
-# more of setup slack at the slow corner on the banks' write inputs. A clock pin whose inputs have setup slack to
-# spare moves to an earlier tap, by the slack less a reserve of 120 ps for the routes, and by at most 130 ps. The
-# register file's write pins start with w and its read pins with r; a single-port macro's clk takes all its inputs.
+# The macros hold each input 50 ps after their clock, and the buffers' own delay leaves the 40 ps lead above at
+# between -2 and +28 ps at the slow corner. In run 8 the macro inputs took 3,659 hold buffers, 3,615 of them on the
+# banks' write data and address pins and the index SRAM's data pins, while the banks' write inputs had 534 ps or more
+# of setup slack at the slow corner. A clock pin whose inputs have setup slack to spare moves to an earlier tap, by the
+# slack less a reserve of 120 ps for the routes, and by at most 130 ps. The register file's write pins start with w
+# and its read pins with r; a single-port macro's clk takes all its inputs.
 set write_lead_limit 130.0
 set setup_reserve 120.0
 proc clocked_inputs {iterm} {
@@ -425,7 +426,6 @@ foreach entry $macro_clocks {
     incr index
     if {$lead <= $macro_lead + 10.0} continue
     set input [$buffer findITerm A]
-    set old_tap [$input getNet]
     set tap_arrival [get_property [sta::find_pin "[$buffer getName]/A"] arrival_max_rise]
     set pin_arrival [get_property [sta::find_pin "$macro_name/$pin_name"] arrival_max_rise]
     set wanted [expr {$mean - $lead - ($pin_arrival - $tap_arrival)}]
