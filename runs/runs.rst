@@ -118,3 +118,30 @@ without the macros (4,984.8 um2).
      - 0 router markers after five passes, 2 h 4 min; sign-off DRC and LVS
        pass; SIGNOFF PASS
      - ``sixth_route.rst``
+   * - 9A to 9F
+     - e47eead to 93abb57
+     - global route, trials of the clock tree and the repair margins on run
+       8's stitched database
+     - 96,136 at the global route in 9F (4,082 hold cells)
+     - 12,601.6
+     - +20.3 (9F, global route, after repair)
+     - 0 (9F, global route)
+     - +14.7 at FF (9F, global route)
+     - 0
+     - not run
+     - ``seventh_route.rst``
+   * - 10
+     - 93abb57
+     - GDS, views and a sign-off run without the record, from a fresh clone
+       with an empty ``build/``; hold cells, earlier write clocks, chains
+       along the tree, useful skew
+     - 81,558 (synthesis), 97,252 final (4,083 hold cells)
+     - 12,601.6
+     - +24.1 (sign-off, SS)
+     - 0 (sign-off, SS)
+     - +4.2 at FF, +12.0 at TT, +23.7 at SS (sign-off)
+     - 0
+     - 0 router markers after seven passes, 2 h 4 min; sign-off DRC and LVS
+       pass; SIGNOFF FAIL on ``rebuilt`` and ``record`` alone (run 8's
+       views and record)
+     - ``seventh_route.rst``

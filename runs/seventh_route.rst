@@ -269,3 +269,191 @@ minimum of 0 ps against the mean arrival and the registers up to 39 ps
 behind that mean at SS, each still takes about two hold cells. They sit at
 the west edge, far down the tree; an earlier tap for them, as for the
 macros, is the next step and was not tried.
+
+Run 10: the flow of 93abb57 from an empty build
+-----------------------------------------------
+
+Commit 93abb57 was cloned into an empty folder and built with ``make views
+THREADS=8`` from an empty ``build/`` (00:38 to 03:39 UTC). Synthesis to the
+global route gave the same figures as trial 9F. The detailed route is the
+first with the hold cells:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 31850.
+   [INFO DRT-0199]   Number of violations = 3786.
+   [INFO DRT-0199]   Number of violations = 2521.
+   [INFO DRT-0199]   Number of violations = 31.
+   [INFO DRT-0199]   Number of violations = 4.
+   [INFO DRT-0199]   Number of violations = 4.
+   [INFO DRT-0199]   Number of violations = 0.
+   ROUTE detailed route took 7422 s on 8 threads
+   ROUTE 0 router markers
+
+It started from about as many first-pass markers as run 8 (32,927) and took
+seven passes instead of five in the same time; the third pass's 2,521
+markers were end-of-line keep-outs, spacing and rechecks on M2 to M4, and
+none of the passes stopped on a pin without access. The wire came to
+851,456 um (865,197 in run 8). On the extracted design the ECO stage, its
+repair off, read:
+
+.. code-block:: text
+
+   ECO slow routed: setup WNS 24.5 ps, TNS 0.0 ps, hold WNS 27.3 ps, TNS 0.0 ps
+   ECO typ routed: setup WNS 163.9 ps, TNS 0.0 ps, hold WNS 12.2 ps, TNS 0.0 ps
+   ECO fast routed: setup WNS 206.7 ps, TNS 0.0 ps, hold WNS 4.3 ps, TNS 0.0 ps
+   ECO routed: 0 slew and capacitance violations
+   ECO routed: 1160 port registers at SS, from -40.8 ps (u_r_in.input_beat_q[310]_reg) to +25.1 ps (u_cfg.response_data[18]_reg) of their clock's mean
+
+Setup at SS came out 4 ps above the global route's +20.3 ps. Hold at FF did
+not: ``make hold-loss`` on this run's global-route and routed databases
+gives
+
+.. code-block:: text
+
+   hold_loss: 30200 and 30200 endpoints, 29499 in both
+   hold_loss: SI pins 19882: lost median 0.7 ps, 90% 1.4 ps, 99% 3.1 ps, largest 10.7 ps
+   hold_loss: D pins 9116: lost median 1.6 ps, 90% 6.5 ps, 99% 12.0 ps, largest 18.8 ps
+   hold_loss: 0 endpoints miss in the second report
+
+The scan steps lose less than in run 8 (99th percentile 3.1 ps against
+4.5 ps), the D pins more (12.0 ps against 9.1 ps). Of the 44 endpoints under
+10 ps after the route, 33 are D pins of ``u_tri_pack.skid_0`` and
+``skid_1`` (each 15 to 21 ps at the global route), six of ``u_r_in``'s beat
+registers, three of ``u_index_pack.row_addr`` (up to 13.3 ps lost; this
+branch now runs behind the three useful-skew buffers), one of ``u_gather``,
+and one the queue SRAM's write data. The global route's 15 ps margin
+covered run 8's losses but not these.
+
+Empty ``build/`` to the views took 3 h 1 min (run 8: 3 h 48 min):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Run 8
+     - Run 10
+   * - Synthesis to stitching
+     - 8 min 58 s
+     - 9 min 6 s
+   * - Clock tree with repair
+     - 11 min 3 s
+     - 9 min 32 s
+   * - Global route with two repair rounds
+     - 1 h 4 min 28 s
+     - 18 min 23 s
+   * - Detailed route
+     - 2 h 4 min 14 s (40.0 GB)
+     - 2 h 4 min 12 s (39.4 GB)
+   * - Extraction, ECO stage (repair off), finish
+     - 5 min 43 s
+     - 5 min 33 s
+   * - Views, SDCs and read-back
+     - 12 min 59 s and the read-back
+     - 12 min 2 s and the read-back
+
+Sign-off of run 10, not recorded
+--------------------------------
+
+``signoff run signoff/mfe.toml --out build/signoff/run10 -j 8`` on run 10's
+build (the configuration of 93abb57, without the release's goals), and our
+own scripts beside it:
+
+.. code-block:: text
+
+   fail cell_area_um2: 16102, recorded as 16620 (within 332)
+   fail setup_slack_ns: 0.024146, recorded as 0.003208 (within 0.0188)
+   figures: bench_triangles_per_cycle=1.616 bench_cycles=1668 synth_cells=81558 die_area_um2=38673 core_area_um2=37635 cell_area_um2=16102 wire_length_um=8.5151e+05 power_mw=100.29 period_ns=0.941 setup_slack_ns=0.024146 hold_slack_ns=0.004209 timed_endpoints=86826 exceptions=14 excepted_endpoints=4428 max_delays_ns=0.941
+   SIGNOFF FAIL mfe (not signed off): 28 passed; failed: rebuilt, record; not applicable: frozen, antenna, levels, faults
+
+The two failures are those of any new design against release 1.0's files:
+``rebuilt`` compares the build with the committed views of run 8, and
+``record`` its figures with run 8's. Every other check passed, among them
+slack at every mode and corner, clocks, electrical, routing, DRC, LVS, the
+RTL proof, gatesim and IR drop. Our own scripts passed too: the four-state
+run and both latencies on the RTL and the final netlist (fill 3, pair 3 to
+8 cycles), SLVT 0.45% of the standard cells, all eight chains flushed with
+the bad case failing, and the 48 floorplan and scan checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 8 (release 1.0)
+     - Run 10
+     - Goal of release 1.1
+   * - Hold buffers in the final netlist
+     - 13,010
+     - 4,083
+     - at most 6,500
+   * - Cells on the final database (sign-off's ``placed_cells``)
+     - 105,980
+     - 97,252
+     -
+   * - ``cell_area_um2``
+     - 16,620
+     - 16,102
+     - lower than 1.0
+   * - ``power_mw`` on the workload
+     - 100.49
+     - 100.29
+     - lower than 1.0
+   * - Setup at SS, both modes
+     - +3.2 ps
+     - +24.1 ps
+     - at least +15 ps
+   * - Hold at FF, both modes
+     - +4.7 ps
+     - +4.2 ps
+     - at least +8 ps, missed
+   * - Hold at TT and SS
+     - +14.0 ps, +20.4 ps
+     - +12.0 ps, +23.7 ps
+     -
+   * - Empty ``build/`` to the views, 8 threads
+     - 3 h 48 min
+     - 3 h 1 min
+     - at most 3 h 15 min
+   * - Port registers off the mean at SS (``port_skew_ns``)
+     - 36.0 ps
+     - 36.5 ps
+     - bound 47.05 ps
+   * - Clock-pin slew at TT
+     - 36.7 ps
+     - 35.4 ps
+     - at most 60 ps
+   * - Static IR drop on VDD
+     - 2.76%
+     - 2.76%
+     - at most 3%
+   * - Wire
+     - 865,197 um
+     - 851,509 um
+     -
+
+Power by group on run 10 (``make power-groups`` on sign-off's instance
+table), against run 8: the hold buffers went from 0.325 to 0.075 mW, the
+clock tree from 7.802 to 7.826 mW (eight useful-skew buffers and the macro
+clock buffers' new taps), the combinational cells from 3.589 to 3.610 mW
+and the registers from 7.849 to 7.855 mW; the macros are unchanged. The
+instance total fell from 72.486 to 72.286 mW.
+
+What is open, and what was not done
+-----------------------------------
+
+- Hold at FF is +4.2 ps against the release's goal of 8 ps; this is the
+  first attempt. The misses are D pins, and the global route's uniform
+  margin does not follow the detailed route's loss, which lies on a few
+  gated branches (``u_tri_pack``'s skid registers, ``u_index_pack``'s row
+  register). A margin set from this reading, or the ECO stage's repair on
+  the extracted design (off since run 7), is the next attempt.
+- Release 1.1 is not recorded or released: the goal above is open, and
+  the committed views are still run 8's.
+- The flow of run 10 is 93abb57's. f1fd79d changes only a comment and an
+  unused line of ``flow/cts.tcl``, but its clock-tree stage hashes
+  differently, so the recorded run of 1.1 must be built from its own
+  commit.
+- The read-data port registers keep 986 hold cells; an earlier tap for
+  them was not tried.
+- The clock tree's latency (420 ps at SS) and its balance buffers were not
+  changed; see *Power by group*.

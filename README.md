@@ -2,7 +2,24 @@
 
 Groton-MFE is the meshlet fetch and culling front end of one graphics processing cluster of a mesh-shading GPU. It takes meshlet work items from task dispatch, reads each meshlet's descriptor from the cluster's L1 over an AXI4 read master, culls the meshlet against six frustum planes and its normal cone on two FP32 fused multiply-add pipes, gathers the vertex records of the survivors into eight vertex banks, and sends triangle pairs with their six vertex records to primitive setup. It is one flat block on ASAP7, timed at 941 ps (1.0625 GHz) at the SS corner, with ten SRAM macros. The RTL is Verilog, and the flow is our own Yosys and OpenROAD Tcl, one script per stage, driven by make.
 
-<img src="runs/route.png" width="300" alt="Final layout of run 8: the eight vertex banks in two columns at the center, the index SRAM in the north-east and the queue SRAM at the south edge">
+<img src="runs/route.png" width="300" alt="Final layout of run 10: the eight vertex banks in two columns at the center, the index SRAM in the north-east and the queue SRAM at the south edge">
+
+## Release 1.1, in progress
+
+Release 1.1 recovers the area, hold buffers and setup margin that release 1.0 spent on hold, without changing the RTL, the outline or any limit ([runs/seventh_route.rst](runs/seventh_route.rst)). The flow now repairs hold with the kit's hold cells, clocks the macros' write ports earlier, orders the scan chains along the clock tree, and gives the index packer's row register useful skew. Run 10 built commit 93abb57 from an empty `build/` to the views in 3 h 1 min, and sign-off on it (not recorded) failed only `rebuilt` and `record`, which compare it with release 1.0's views and figures; our own scripts passed. Hold at FF is still short of the release's goal, so 1.1 is **not recorded or released**: `signoff/pending` lists that goal and the two checks. The current commit's flow stages differ from 93abb57 only in a comment and an unused line of the clock-tree stage.
+
+| Figure | Release 1.0 (run 8) | Goal of 1.1 | Run 10 (93abb57) | State |
+|---|---|---|---|---|
+| Hold buffers in the final netlist | 13,010 | at most 6,500 | 4,083 (`HB4xp67`) | met |
+| Standard-cell area (`cell_area_um2`) | 16,620 um2 | lower than 1.0 | 16,102 um2 | met |
+| Power on the sustained workload (`power_mw`) | 100.49 mW | lower than 1.0 | 100.29 mW | met |
+| Setup at SS, both modes | +3.2 ps | at least +15 ps | +24.1 ps | met |
+| Hold at FF, both modes | +4.7 ps | at least +8 ps | +4.2 ps | open, first attempt |
+| Empty `build/` to the views, 8 threads | 3 h 48 min | at most 3 h 15 min | 3 h 1 min | met |
+
+Run 10's other figures meet the same requirements as release 1.0's in the table below: hold +12.0 ps at TT and +23.7 ps at SS, port registers 36.5 ps off the mean at SS, clock-pin slew 35.4 ps, IR drop 2.76%, 97,252 cells, 0 router markers, DRC and LVS clean, 1.616 triangles a cycle.
+
+## Release 1.0
 
 Release 1.0 is **signed off**: `signoff run signoff/mfe.toml --release` gave `SIGNOFF PASS mfe: 30 passed; not applicable: frozen, antenna, levels, faults`, with `signoff/pending` empty and every own script passing beside the recorded and the release runs. The design is run 8 ([runs/sixth_route.rst](runs/sixth_route.rst)): commit 38a6232 built from an empty `build/` at eight threads to GDS and the views; its Liberty views were committed (4208ff6); `make signoff THREADS=8` on 4208ff6 recorded `runs/signoff.csv` with SIGNOFF PASS; `make signoff THREADS=8 RELEASE=1` on 39b74c8 released with the same verdict, the same input files (sign-off's hashes of the netlists, the final database, the GDS, the views and the sources) and the same figures. The three commits differ only in the committed views, the record and the Makefile's release switch. Run 8 closed the last open class, hold at FF (-3.2 ps in runs 6 and 7), by aiming the hold repair on the global route at 15 ps instead of 6, after a reading of how much hold slack the detailed route takes from each endpoint.
 
@@ -35,7 +52,7 @@ What the figures rest on, and what was not run: the SRAM and register-file views
 
 The RTL is frozen at commit 791e61d. At 46% starting utilisation and 4:3, taller than wide, it gave a core of 167.940 x 224.100 um (width x height) inside a die of 170.100 x 227.352 um, which is the outline from now on: the floorplan takes it as a number and stops if the die moves. The flat block's sign-off timing is its flat timing: there is no hierarchy of hardened partitions.
 
-`signoff/pending` is empty; an item that cannot pass would stand there with its reason.
+`signoff/pending` was empty at release 1.0. It now lists release 1.1's open goal (hold at FF) and the two checks that compare the current design with release 1.0's views and record.
 
 Runs and their records are in [runs/](runs/runs.rst). The design is specified in [doc/spec.rst](doc/spec.rst), its ports and registers in [doc/interface.rst](doc/interface.rst), the review of the plan in [doc/design_review.rst](doc/design_review.rst), and the notes for the top-level owner in [doc/integration.rst](doc/integration.rst).
 
@@ -61,5 +78,7 @@ The project needs the machine's `signoff` command, which is its sign-off: only `
 | `make xcheck`, `make latency`, `make check-vt` | Our own checks: four-state run after reset, latencies at the macro pins, SLVT share; each has a `-bad` target that must fail |
 | `make model` | The Murphi models of the gather and sequencer protocols |
 | `make cases` | Regenerates `tests/cases/` from the reference model |
+
+Release 1.0 is rebuilt and released again with `make signoff THREADS=8 RELEASE=1` in a clean clone of 39b74c8 (or of 3e013b7, whose design files are the same) with an empty `build/`; release 1.1 will be rebuilt the same way from its release commit.
 
 `build/` should be a link to a folder outside the checkout (for example under `/var/cache`), so that runs keep their results and clean checkouts start empty.
