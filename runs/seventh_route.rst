@@ -76,7 +76,11 @@ Changes
   frees the RVT hold cells for itself alone and bans them again after it,
   so that no other repair uses them as buffers. On run 8's stripped
   clock-tree database the same repair took 4,279 ``HB4xp67`` instead of
-  8,588 ``BUFx2`` (67 s against 79 s), with equal slack after it.
+  8,588 ``BUFx2`` (67 s against 79 s), with equal slack after it. Over the
+  74.6 ns it had to buy at FF, that is 17.4 ps a cell against 8.7 ps, or
+  0.0059 um2 a picosecond against 0.0084 um2 (0.102 and 0.073 um2 a cell).
+  The price is at SS, where one ``HB4xp67`` took 111.7 ps of a setup path
+  (trial 9E below).
 - Earlier write clocks (``flow/cts.tcl``, *Earlier write clocks*). After
   each macro clock pin has its buffer, a pin whose inputs keep setup slack
   at SS moves to an earlier tap of the tree, by that slack less 120 ps for
@@ -88,7 +92,16 @@ Changes
   one that shares the longest stretch of the tree with the last, and only
   among those the nearest. Steps over 20 um rose from 141 to 304 (each gets
   its buffer, as before); the leaf changes stay at 2,852.
-- Useful skew (``flow/cts.tcl``, *Useful skew*). A gated branch whose
+- Useful skew (``flow/cts.tcl``, *Useful skew*). Run 8's worst path, read
+  again on the first global route of tree v1 (-44.2 ps), runs from
+  ``u_index_pack.queue_head[0]_reg`` through the job queue's four-way
+  select, the offset adder and a 77-load buffer into the seven-stage
+  rotator, to ``row_data``. Its launch clock arrives at 494 ps and its
+  capture clock at 432 ps at SS: the pointer sits on the ungated tree,
+  behind four delay buffers that balance it against the gated branches,
+  and the row register's gated branch arrives 62 ps before it. The fan-out
+  is the rotator's, which a replicated pointer would not shorten, so the
+  capture clock is moved instead. A gated branch whose
   registers' inputs miss 40 ps of setup at SS and whose outputs have room
   gets up to three delay buffers ahead of its gate. It took three ahead of
   ``u_index_pack.u_row_gate`` (the row register, run 8's worst path, inputs
