@@ -470,3 +470,6 @@ What is open, and what was not done
   them was not tried.
 - The clock tree's latency (420 ps at SS) and its balance buffers were not
   changed; see *Power by group*.
+
+The test command (``env -u HOME CI=true bash .ci/run``) passed in a fresh
+clone of 7949d0b in 12 minutes: ``4 passed, 0 failed``.
