@@ -80,6 +80,26 @@ proc report_scenes {label} {
 # and the design keeps 15 ps at sign-off, so the repair aims at 20 ps.
 set hold_margin 15
 set setup_margin 20
+# D-pin margin: release 1.1 asks for 8 ps of hold at the fast corner. In run 10 the detailed route took from the D
+# pins a median 1.6 ps, 12.0 ps at the 99th percentile and up to 18.8 ps, but from the scan steps' SI pins a median
+# 0.7 ps, 3.1 ps at the 99th percentile and up to 10.7 ps, and the 19 endpoints that ended under 8 ps (worst +4.2 ps,
+# u_tri_pack's skid registers, u_r_in's beat registers, u_index_pack's row address) were D pins and one macro input
+# with 15 to 25 ps at the global route; no SI pin ended under 13 ps. D pins, ports and macro inputs therefore get a
+# margin of 25 ps, in a pass with the scan flops' CLK-to-SI checks disabled, and the scan steps keep 15 ps, since
+# raising their margin to 18 ps alone took 10,662 endpoints into repair (trial 9D). On run 10's global-route database
+# the pass found 1,734 endpoints, added 1,650 HB4xp67 (+168 um2) in 73 s, left 35 D pins between 15 and 25 ps, where
+# a hold cell would take setup under its margin, and took setup at SS from +20.3 to +19.5 ps. It moved 17 SI pins
+# under 15 ps (to +10.0 ps at worst), so the pass for all endpoints at 15 ps follows it.
+set data_margin 25
+proc repair_hold_data {margin setup_margin} {
+    set scan_cells [get_lib_cells */SDFH*]
+    if {![llength $scan_cells]} {
+        error "no scan flop cells found for the D-pin hold pass"
+    }
+    set_disable_timing -from CLK -to SI $scan_cells
+    repair_hold $margin $setup_margin
+    unset_disable_timing -from CLK -to SI $scan_cells
+}
 estimate_parasitics -global_routing
 report_scenes "after global route"
 report_checks -path_delay max -scenes slow -format full_clock_expanded -fields {slew cap fanout} -digits 1 \
@@ -89,6 +109,7 @@ set start [clock seconds]
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
+repair_hold_data $data_margin $setup_margin
 repair_hold $hold_margin $setup_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion_incremental.rpt
@@ -100,6 +121,7 @@ estimate_parasitics -global_routing
 report_scenes "after the first repair"
 global_route -start_incremental
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
+repair_hold_data $data_margin $setup_margin
 repair_hold $hold_margin $setup_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion_incremental.rpt
