@@ -145,3 +145,27 @@ without the macros (4,984.8 um2).
        pass; SIGNOFF FAIL on ``rebuilt`` and ``record`` alone (run 8's
        views and record)
      - ``seventh_route.rst``
+   * - 10A
+     - 92bbfe0 (trial)
+     - the D-pin hold pass once on run 10's global-route database
+     - 97,788 at the global route (5,732 hold cells)
+     - 12,601.6
+     - +19.5 (global route, SS)
+     - 0
+     - D pins between 10 and 25 ps at FF: 1,760 to 35 (global route)
+     - 0
+     - not routed
+     - ``eighth_route.rst``
+   * - 11
+     - 92bbfe0 (from d34f649's clone); views f2ddadd, record 6a50ca4
+     - release 1.1: GDS, views, recorded sign-off and release run from an
+       empty ``build/``; D pins repaired to 25 ps at the global route
+     - 81,558 (synthesis), 99,129 final (5,956 hold cells)
+     - 12,601.6
+     - +29.6 (sign-off, SS)
+     - 0 (sign-off, SS)
+     - +11.7 at FF, +20.2 at TT, +23.1 at SS (sign-off)
+     - 0
+     - 0 router markers after eight passes, 1 h 55 min; SIGNOFF PASS with
+       ``--record`` (29 passed) and with ``--release`` (30 passed)
+     - ``eighth_route.rst``

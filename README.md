@@ -2,22 +2,47 @@
 
 Groton-MFE is the meshlet fetch and culling front end of one graphics processing cluster of a mesh-shading GPU. It takes meshlet work items from task dispatch, reads each meshlet's descriptor from the cluster's L1 over an AXI4 read master, culls the meshlet against six frustum planes and its normal cone on two FP32 fused multiply-add pipes, gathers the vertex records of the survivors into eight vertex banks, and sends triangle pairs with their six vertex records to primitive setup. It is one flat block on ASAP7, timed at 941 ps (1.0625 GHz) at the SS corner, with ten SRAM macros. The RTL is Verilog, and the flow is our own Yosys and OpenROAD Tcl, one script per stage, driven by make.
 
-<img src="runs/route.png" width="300" alt="Final layout of run 10: the eight vertex banks in two columns at the center, the index SRAM in the north-east and the queue SRAM at the south edge">
+<img src="runs/route.png" width="300" alt="Final layout of run 11 (release 1.1): the eight vertex banks in two columns at the center, the index SRAM in the north-east and the queue SRAM at the south edge">
 
-## Release 1.1, in progress
+## Release 1.1
 
-Release 1.1 recovers the area, hold buffers and setup margin that release 1.0 spent on hold, without changing the RTL, the outline or any limit ([runs/seventh_route.rst](runs/seventh_route.rst)). The flow now repairs hold with the kit's hold cells, clocks the macros' write ports earlier, orders the scan chains along the clock tree, and gives the index packer's row register useful skew. Run 10 built commit 93abb57 from an empty `build/` to the views in 3 h 1 min, and sign-off on it (not recorded) failed only `rebuilt` and `record`, which compare it with release 1.0's views and figures; our own scripts passed. Hold at FF is still short of the release's goal, so 1.1 is **not recorded or released**: `signoff/pending` lists that goal and the two checks. The current commit's flow stages differ from 93abb57 only in a comment and an unused line of the clock-tree stage.
+Release 1.1 is **signed off**: `signoff run signoff/mfe.toml --release` gave `SIGNOFF PASS mfe: 30 passed; not applicable: frozen, antenna, levels, faults`, with `signoff/pending` empty, the record 17 of 17, the three committed views rebuilt equal, and every own script passing beside the recorded and the release runs. It recovers the area, hold buffers and setup margin that release 1.0 spent on hold, without changing the RTL, the outline, the ports or any limit. The flow now repairs hold with the kit's hold cells, clocks the macros' write ports earlier, orders the scan chains along the clock tree, gives the index packer's row register useful skew ([runs/seventh_route.rst](runs/seventh_route.rst)), and gives D pins, input-port paths and macro inputs a hold margin of 25 ps at the global route against 15 ps for the scan steps ([runs/eighth_route.rst](runs/eighth_route.rst)).
 
-| Figure | Release 1.0 (run 8) | Goal of 1.1 | Run 10 (93abb57) | State |
+The design is run 11: a clone of d34f649 built with `make views THREADS=8` from an empty `build/`, into which 92bbfe0 (the global-route stage's D-pin pass, the only difference) was pulled before the clock tree began, so that the stages from the global route on are 92bbfe0's; 3 h 7 min to the views. Its Liberty views were committed (f2ddadd); `make signoff THREADS=8` on f2ddadd recorded `runs/signoff.csv` with `SIGNOFF PASS mfe: 29 passed` (the record not applicable while it is written); `make signoff THREADS=8 RELEASE=1` on 6a50ca4, which adds the record, released with the figures of the record. The three commits have the same flow and design files.
+
+| Figure | Release 1.0 (run 8) | Goal of 1.1 | Release 1.1 (run 11) | State |
 |---|---|---|---|---|
-| Hold buffers in the final netlist | 13,010 | at most 6,500 | 4,083 (`HB4xp67`) | met |
-| Standard-cell area (`cell_area_um2`) | 16,620 um2 | lower than 1.0 | 16,102 um2 | met |
-| Power on the sustained workload (`power_mw`) | 100.49 mW | lower than 1.0 | 100.29 mW | met |
-| Setup at SS, both modes | +3.2 ps | at least +15 ps | +24.1 ps | met |
-| Hold at FF, both modes | +4.7 ps | at least +8 ps | +4.2 ps | open, first attempt |
-| Empty `build/` to the views, 8 threads | 3 h 48 min | at most 3 h 15 min | 3 h 1 min | met |
+| Hold buffers in the final netlist | 13,010 (`BUFx2`) | at most 6,500 | 5,956 (5,955 `HB4xp67`) | met |
+| Standard-cell area (`cell_area_um2`) | 16,620 um2 | lower than 1.0 | 16,293 um2 | met |
+| Power on the sustained workload (`power_mw`) | 100.49 mW | lower than 1.0 | 100.31 mW | met |
+| Setup at SS, both modes | +3.2 ps | at least +15 ps | +29.6 ps | met |
+| Hold at FF, both modes | +4.7 ps | at least +8 ps | +11.7 ps | met |
+| Empty `build/` to the views, 8 threads | 3 h 48 min | at most 3 h 15 min | 3 h 7 min | met |
 
-Run 10's other figures meet the same requirements as release 1.0's in the table below: hold +12.0 ps at TT and +23.7 ps at SS, port registers 36.5 ps off the mean at SS, clock-pin slew 35.4 ps, IR drop 2.76%, 97,252 cells, 0 router markers, DRC and LVS clean, 1.616 triangles a cycle.
+Every figure of release 1.1 in the two tables is from its release run (`build/signoff/mfe` on 6a50ca4, the same figures as the record) or our own scripts beside it, unless the row says otherwise.
+
+| Target | Requirement | Release 1.0 (run 8) | Release 1.1 (run 11) | State |
+|---|---|---|---|---|
+| Main clock, setup at SS, 5% OCV, 30 ps uncertainty | 941 ps | +3.2 ps at SS; +135.4 ps at TT, +181.7 ps at FF; shift +156.1 ps at SS | +29.6 ps at SS; +154.8 ps at TT, +201.6 ps at FF; shift +145.8 ps at SS | met |
+| Hold at SS, TT and FF, 8 ps uncertainty | no violation | +20.4, +14.0, +4.7 ps | +23.1, +20.2, +11.7 ps (`u_cull.g_pipe[0].u_pipe.u_fma.s2_carry[41]_reg/SI`), both modes | met |
+| Clock-pin slew | at most 60 ps at the typical corner | 36.7 ps | 39.2 ps | met |
+| Port registers against the mean clock arrival | 5% of the period (47.1 ps) | 36.0 ps | 34.4 ps at SS, `u_r_in.input_beat_q[310]_reg`; 0 of 1,075 over | met |
+| Sustained workload (40% culled) | at least 1.5 triangles a cycle | 1.616 | 1.616; gatesim passes on the final netlist | met |
+| Fill and pair latency | at most 4 and 8 cycles | 3 and 8 | 3 and 3 to 8, on the RTL and the final netlist | met |
+| Outline | 4:3, 46% starting utilisation | die 170.100 x 227.352 um, 46.73% | the same | met |
+| SLVT share | at most 25% of cells | 0.81% | 420 of 99,129 cells (0.42%) | met |
+| Size | about 80,000 synthesised | 81,558 synthesised, 105,980 final | 81,558 synthesised, 99,129 final (5,956 hold cells) | estimate corrected |
+| Static IR drop | at most 3% per rail | 2.76% VDD, 2.38% VSS | 2.76% (19.4 mV) VDD, 2.38% VSS | met |
+| Routing | no violations | 0 markers, five passes, 2 h 4 min | 0 markers after eight passes, 1 h 55 min at 8 threads, 38.5 GB | met |
+| DRC, LVS | clean | pass | sign-off drc (83 of 414 windows, as the command draws them) and lvs pass | met |
+| Slew, capacitance, port buffers | Liberty's limits, a buffer at each port | pass | sign-off electrical passes | met |
+| Four-state run after reset | no control output unknown | pass | passes on the RTL and the final netlist | met |
+| Final netlist against the RTL | proved equal | 521 outputs, 20,946 registers | 521 of 521 outputs, 20,946 registers, their clocks and resets, and 1,682 macro inputs proved equal; equiv and gatesim pass | met |
+| Scan shift through every chain | every chain flushes | 8 chains | 8 chains at their expected length (2,978 or 2,979, and 81) and polarity on the final netlist; the bad case fails | met |
+
+Power by group on the workload (`make power-groups`, typical corner): hold buffers 0.106 mW (run 8: 0.325), clock tree 7.826 mW (7.802), registers 7.854 mW (7.849), combinational 3.608 mW (3.589), macros 52.846 mW (52.845), clock gates 0.075 mW; 72.314 mW in the instances (72.486) and 28.0 mW that the specification adds for the macros.
+
+What the figures rest on, and what was not run: the SRAM and register-file views are typical only, so the paths through the macros, the power and the IR drop are estimates (sign-off says so in its notes); sign-off's DRC deck ran on 83 of the die's 414 windows; the ECO's own repair is off (its route has not converged, run 7), so the routed database goes to the views unchanged. `make hold-loss` reads two scan steps 3 ps lower at FF (+8.6 ps) than sign-off and the ECO stage do on the same database; the cause was not found (see the run record). The run began from d34f649 and took 92bbfe0 before the clock tree, as above; a build of 6a50ca4 alone from an empty `build/` was not run.
 
 ## Release 1.0
 
@@ -52,7 +77,7 @@ What the figures rest on, and what was not run: the SRAM and register-file views
 
 The RTL is frozen at commit 791e61d. At 46% starting utilisation and 4:3, taller than wide, it gave a core of 167.940 x 224.100 um (width x height) inside a die of 170.100 x 227.352 um, which is the outline from now on: the floorplan takes it as a number and stops if the die moves. The flat block's sign-off timing is its flat timing: there is no hierarchy of hardened partitions.
 
-`signoff/pending` was empty at release 1.0. It now lists release 1.1's open goal (hold at FF) and the two checks that compare the current design with release 1.0's views and record.
+`signoff/pending` was empty at release 1.0 and is empty at release 1.1.
 
 Runs and their records are in [runs/](runs/runs.rst). The design is specified in [doc/spec.rst](doc/spec.rst), its ports and registers in [doc/interface.rst](doc/interface.rst), the review of the plan in [doc/design_review.rst](doc/design_review.rst), and the notes for the top-level owner in [doc/integration.rst](doc/integration.rst).
 
@@ -66,7 +91,7 @@ The project needs the machine's `signoff` command, which is its sign-off: only `
 |---|---|
 | `bash .ci/run` | The test command: sign-off's lock, design, bench, mutants and coverage checks, the generated cases and our own checks on the RTL, the flow through global placement with its checks, and the early sign-off |
 | `make place` | Synthesis, floorplan, power grid, scan flop replacement, placement with repair (`build/mfe/`) |
-| `make signoff` | The whole flow from synthesis to GDS and the views (`build/views`), then the sign-off command with `--record` and our own scripts on the final design beside it; `RELEASE=1` runs the release bars instead of recording, after a recorded run. Run 8 took 3 h 48 min from an empty `build/` to the views at 8 threads and 35 min for the sign-off. Keep `THREADS` the same for every make in one build: a stage runs again when its command or its inputs change, and the thread count is part of the command. The ECO's repair is off unless `ECO_REPAIR=1` is given, since its route has not converged; it needs the machine to itself (40.0 GB at the detailed route's peak) |
+| `make signoff` | The whole flow from synthesis to GDS and the views (`build/views`), then the sign-off command with `--record` and our own scripts on the final design beside it; `RELEASE=1` runs the release bars instead of recording, after a recorded run. Run 11 (release 1.1) took 3 h 7 min from an empty `build/` to the views at 8 threads, 36 min for the recorded sign-off and 34 min for the release run (run 8: 3 h 48 min and 35 min). Keep `THREADS` the same for every make in one build: a stage runs again when its command or its inputs change, and the thread count is part of the command. The ECO's repair is off unless `ECO_REPAIR=1` is given, since its route has not converged; it needs the machine to itself (38.5 to 40.0 GB at the detailed route's peak) |
 | `make views` | The hand-off views from the final database, one session for each corner, the stand-alone SDCs for each mode and corner, and their read-back (`views-check`, with the bad case `views-check-bad` that must fail) |
 | `make hold-loss` | Hold slack at FF for each endpoint on the global-route database and on the routed extraction, and what the detailed route took from each (`hold-loss-bad` must fail) |
 | `make hold-classes` | The final database's hold buffers counted by where their chains end (scan steps on one leaf or across leaves, D pins behind a clock gate or not, ports, macro inputs) in `build/mfe/reports/hold_classes.txt`; `hold-classes-bad` must fail |
@@ -79,6 +104,6 @@ The project needs the machine's `signoff` command, which is its sign-off: only `
 | `make model` | The Murphi models of the gather and sequencer protocols |
 | `make cases` | Regenerates `tests/cases/` from the reference model |
 
-Release 1.0 is rebuilt and released again with `make signoff THREADS=8 RELEASE=1` in a clean clone of 39b74c8 (or of 3e013b7, whose design files are the same) with an empty `build/`; release 1.1 will be rebuilt the same way from its release commit.
+Each release is rebuilt and released again with `make signoff THREADS=8 RELEASE=1` in a clean clone of its release commit with an empty `build/`: release 1.1 from 6a50ca4 (or f2ddadd, whose flow and design files are the same), release 1.0 from 39b74c8 (or 3e013b7). A release commit holds its own record and views, so the sign-off run compares the rebuilt design with that release's figures; 1.0's flow files differ from 1.1's, and are read from 1.0's commit.
 
 `build/` should be a link to a folder outside the checkout (for example under `/var/cache`), so that runs keep their results and clean checkouts start empty.
