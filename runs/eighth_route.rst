@@ -373,3 +373,7 @@ What is open, and what was not done
   about 1,000 hold cells (two each on 512 bits), and an earlier tap for
   them was not tried; the clock tree's latency (420 ps at SS) was not
   changed.
+
+The test command (``env -u HOME CI=true bash .ci/run``) passed in a fresh
+clone of 6a50ca4 in 11 minutes: ``4 passed, 0 failed``. The commit after it
+changes only the README, the notes, the run records and the picture.
