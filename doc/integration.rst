@@ -256,15 +256,17 @@ and open only at clock edges.
 
    * - Reset
      - Minimum low
-     - Must also reset
+     - Requirements
    * - ``rst_n``
      - 40 ns
-     - The read port of the cluster's L1. The block forgets every
-       outstanding read in a main reset, and a late beat would be taken for
-       a new read.
+     - The read port of the cluster's L1 must be reset with it, because the
+       block forgets every outstanding read in a main reset and a late beat
+       would be taken for a new read. ``pclk`` runs at 10 ns. It may stop
+       while no APB access is in progress, but it must run throughout every
+       ``rst_n`` pulse.
    * - ``preset_n``
      - 40 ns
-     - Nothing outside the block
+     - Nothing outside the block needs to be reset with it
 
 The 40 ns cover each synchroniser in its own domain and the copy of each
 reset in the other domain, four cycles of ``pclk``. Task dispatch and

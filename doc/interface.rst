@@ -15,6 +15,11 @@ Ports
 All ports are synchronous to ``clk`` except the APB group, which is
 synchronous to ``pclk``, and the two resets, which are asynchronous.
 
+``clk`` may run at any period from 941 ps to 10 ns. ``pclk`` runs at 10 ns,
+unrelated to ``clk``. It may stop while no APB access is in progress, but it
+must run throughout every ``rst_n`` pulse. A main reset with ``pclk`` stopped
+can make the block carry out the last APB access again after the release.
+
 .. list-table::
    :header-rows: 1
    :widths: 22 6 8 64
@@ -26,7 +31,7 @@ synchronous to ``pclk``, and the two resets, which are asynchronous.
    * - ``clk``
      - in
      - 1
-     - Main clock, 941 ps
+     - Main clock
    * - ``rst_n``
      - in
      - 1
@@ -34,7 +39,7 @@ synchronous to ``pclk``, and the two resets, which are asynchronous.
    * - ``pclk``
      - in
      - 1
-     - APB clock, 10 ns, unrelated to ``clk``
+     - APB clock
    * - ``preset_n``
      - in
      - 1
@@ -212,14 +217,16 @@ wrap modulo 2^40.
 Vertex records are grouped by line in the order of their local indices. A line
 whose local indices form one unbroken run, with no vertex index repeated, is
 read exactly once. Any other line is read at least once and at most once for
-each local index that points into it. The testbench holds the block to these
-counts for every line, and to no read outside them.
+each local index that points into it. After a vertex-index read error, the
+meshlet's vertex-record reads are not specified, beyond at most one for each
+local index. The testbench holds the block to these counts for every line, and
+to no read outside them.
 
-``VI_BASE`` bits [1:0] and ``VB_BASE`` bits [5:0] are ignored (taken as zero),
-so a vertex record never straddles a line. Every read is a single beat of one
-aligned line (a descriptor is half a line), so no read crosses a 4 KB
-boundary. The list bytes that a line holds outside the list are read and
-ignored.
+``VI_BASE`` bits [1:0] and ``VB_BASE`` bits [5:0] read back as written but are
+ignored (taken as zero), so a vertex record never straddles a line. Every read
+is a single beat of one aligned line (a descriptor is half a line), so no read
+crosses a 4 KB boundary. The list bytes that a line holds outside the list are
+read and ignored.
 
 The descriptor is 32 little-endian bytes, in 32-bit words:
 
@@ -361,7 +368,9 @@ count, its last pair has no second triangle and bits [383:192] are zero.
 Bit 33 is set in every pair of a meshlet for which a triangle-list,
 vertex-index or vertex-record read returned SLVERR or DECERR, and in each pair
 that has a local index at or above ``vertex_count`` in one of its valid
-triangles. The ``tri_data`` of such a pair is not specified.
+triangles. The ``tri_data`` of such a pair is not specified. After a
+triangle-list read error the list bytes are not valid, so
+``STATUS.RANGE_ERROR`` is not specified for that meshlet.
 
 Error meshlets
 --------------
@@ -371,16 +380,20 @@ A descriptor read that returns SLVERR or DECERR, or a descriptor with a
 makes an error meshlet. It is not culled, reads nothing more, and sends
 exactly one pair, in its place in work-item order, with ``tri_data`` zero and
 ``tri_tag`` holding the meshlet ID, bits 32, 33 and 34 set and the rest zero.
-It sets ``STATUS.DESC_ERROR`` or ``STATUS.COUNT_ERROR``.
+A read error sets ``STATUS.DESC_ERROR`` alone, whatever the data. Illegal
+counts set ``STATUS.COUNT_ERROR``.
 
 Where requests meet
 -------------------
 
-- Work items, their reads and their pairs keep work-item order. Culled
-  meshlets leave no gap and no output.
-- The order of reads on the AR channel is free, apart from the rules above,
-  and so is the order in which beats of different IDs return. The output does
-  not depend on either.
+- Work items and their pairs keep work-item order. Culled meshlets leave no
+  gap and no output.
+- Descriptor reads, triangle-list reads and vertex-index reads each keep
+  work-item order among reads of their own kind, and the lines of one list
+  are read in list order.
+- The order between those three kinds, and the order of vertex-record reads,
+  is free, apart from the rules above. So is the order in which beats of
+  different IDs return. The output does not depend on any of these orders.
 - Two work items may name one descriptor address. Each is read and handled on
   its own.
 - Two entries of a vertex-index list may hold one vertex index, and two
@@ -394,11 +407,12 @@ APB registers
 
 Every access takes at least four ``pclk`` cycles, because it crosses to
 ``clk`` and back, except one that the APB side ends with ``apb_pslverr`` on
-its own because the ``clk`` side is in reset, which takes three. An access to an address not listed, a write to a read-only
-register, a write to a state register while ``CTRL.ENABLE`` is 1 or
-``STATUS.BUSY`` is 1, and any access while the ``clk`` side is in reset end
-with ``apb_pslverr`` high, ``apb_prdata`` zero and no change. State registers
-have no reset and must be written before the block is enabled.
+its own because the ``clk`` side is in reset, which takes three. An access to
+an address not listed, a write to a read-only register, a write to a state
+register while ``CTRL.ENABLE`` is 1 or ``STATUS.BUSY`` is 1, and any access
+that starts while the ``clk`` side is in reset end with ``apb_pslverr`` high,
+``apb_prdata`` zero and no change. State registers have no reset and must be
+written before the block is enabled.
 
 .. list-table::
    :header-rows: 1
@@ -412,14 +426,16 @@ have no reset and must be written before the block is enabled.
      - CTRL
      - RW
      - [0] ENABLE, [1] FRUSTUM, [2] CONE; reset 0. While ENABLE or BUSY is
-       1, a write that changes FRUSTUM or CONE fails.
+       1, a write that changes FRUSTUM or CONE fails. Bits 31:3 read as zero
+       and ignore writes.
    * - 0x004
      - STATUS
      - RW1C
      - Sticky, write 1 to clear: [0] DESC_ERROR, [1] COUNT_ERROR,
        [2] INDEX_ERROR (triangle-list read), [3] VERTEX_ERROR (vertex-index
        or vertex-record read), [4] RANGE_ERROR (local index too large),
-       [5] ID_ERROR. Read only: [8] BUSY. Reset 0.
+       [5] ID_ERROR. Read only: [8] BUSY. Reset 0. Other bits read as zero,
+       and writes to them and to BUSY are ignored.
    * - 0x010
      - MESHLETS
      - RO
@@ -461,14 +477,21 @@ BUSY is 1 from the acceptance of a work item until its last pair has been sent
 or it has been culled, and while any read is outstanding. The bits of
 ``_HI`` registers above bit 7 read as zero.
 
+A read returns the registers as they stand just before one ``clk`` edge
+inside the access. MESHLETS and PAIRS count a transfer from the third ``clk``
+edge after it, so a read at that edge or a later one includes the transfer,
+and a read at an earlier edge does not. CULLED, ERRORS and the STATUS bits
+follow events inside the block, and their timing against a read is not
+specified.
+
 Resets
 ------
 
-Each reset is synchronised on its own clock, for assertion as well as
-release, and acts two edges of that clock after it is asserted. From that
-edge until its release has been synchronised, no port of that domain accepts
-or offers a transfer. Outside neighbours see the ports close at a ``clk`` or
-``pclk`` edge, never in between.
+Each reset is synchronised on its own clock, for assertion as well as release,
+and acts two edges of that clock after it is asserted. From that edge until
+its release has been synchronised, no port of that domain accepts or offers a
+transfer. A transfer at that edge still takes place. Outside neighbours see
+the ports close at a ``clk`` or ``pclk`` edge, never in between.
 
 .. list-table::
    :header-rows: 1
@@ -482,9 +505,10 @@ or offers a transfer. Outside neighbours see the ports close at a ``clk`` or
      - Discards every work item, read and pair in flight. ``wi_ready``,
        ``axi_arvalid``, ``axi_rready`` and ``tri_valid`` are low. CTRL,
        STATUS and the counters return to 0. State registers keep their
-       values. An APB access that is in progress, or that starts while the
-       ``clk`` side is in reset, ends with ``apb_pslverr``. The L1's read
-       port must be reset with it.
+       values. An APB access that starts while the ``clk`` side is in
+       reset ends with ``apb_pslverr``. One in progress when ``rst_n`` falls
+       ends with ``apb_pslverr`` or is carried out, and a write in progress
+       may or may not take effect. The L1's read port must be reset with it.
    * - ``preset_n``
      - 40 ns
      - Resets the APB interface. ``apb_pready`` and ``apb_pslverr`` are low.
@@ -496,13 +520,15 @@ or offers a transfer. Outside neighbours see the ports close at a ``clk`` or
 copy in the other domain, four cycles of the slower clock.
 
 The first transfer after a reset may start in the first cycle after the
-release. After ``preset_n`` that APB access is carried out. After ``rst_n``
-the APB side still sees the ``clk`` side in reset until the release has
-crossed back, so an access that starts in the first two ``pclk`` cycles after
-``rst_n`` rises ends with ``apb_pslverr``, and one that starts 40 ns or more
-after it is carried out. ``CTRL.ENABLE`` is 0 after ``rst_n``, so
-``wi_ready`` stays low until it is written, and a work item offered in the
-first cycle after the release waits for it.
+release. After ``preset_n`` alone that APB access is carried out. After
+``rst_n`` the APB side still sees the ``clk`` side in reset until the release
+has crossed back. An access whose setup phase is at the first or second rising
+edge of ``pclk`` after ``rst_n`` rises ends with ``apb_pslverr``. One that
+starts 40 ns or more after it is carried out, and one in between may do
+either. When ``preset_n`` was low as well, the first access after the releases
+may end with ``apb_pslverr`` or be carried out. ``CTRL.ENABLE`` is 0 after
+``rst_n``, so ``wi_ready`` stays low until it is written, and a work item
+offered in the first cycle after the release waits for it.
 
 Sustained workload
 ------------------
@@ -515,9 +541,10 @@ adjacent triangle that adds the fewest new vertices. Local indices are in
 first-use order, vertex records are in the grid's row order, and the camera
 culls 40% of the meshlets. ``tri_ready`` and ``axi_arready`` stay high.
 
-The L1 model answers each read 24 cycles after its AR transfer at the
-earliest, one beat a cycle. Among the reads that are due it picks an ID at
-random, and keeps issue order within an ID.
+The L1 model answers each read with one beat, which can transfer at the 24th
+rising edge of ``clk`` after the edge of its AR transfer, at the earliest. It
+returns at most one beat a cycle. Among the reads that are due it picks an ID
+at random, and keeps issue order within an ID.
 
 The figure is the number of valid triangles sent divided by the cycles from
 the first work-item transfer to the last pair transfer. The requirement is at
