@@ -446,10 +446,13 @@ the meshlet queue to the east port. Each event passes an input register, so
 BUSY falls at the third edge after the last pair's transfer.
 
 Reset of one side alone: the synchronised main reset, carried into ``pclk`` by
-a synchroniser, ends any access on the APB side with ``apb_pslverr`` and
-clears its toggles. The synchronised APB reset, carried into ``clk``, clears
-the ``clk`` side's toggles. Each side stays cleared until both are out of
-reset, so no toggle is seen as a request or an acknowledge after a reset.
+a synchroniser, ends an access that is still waiting for its acknowledge with
+``apb_pslverr`` and clears the APB side's toggles. The synchronised APB reset,
+carried into ``clk``, clears the ``clk`` side's toggles. Each side stays
+cleared until both are out of reset, so no toggle is seen as a request or an
+acknowledge after a reset. The APB side clears its toggles only at ``pclk``
+edges, so this holds only while ``pclk`` runs through every main reset, as the
+interface note requires (Ports).
 
 Wrappers
 ~~~~~~~~
