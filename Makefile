@@ -271,7 +271,7 @@ signoff-early: place
 # REFERENCE MODEL AND CASES
 # tests/cases/ holds generated files: `make cases` rewrites them from the model, and `make cases-check` fails when
 # the committed ones differ from what the model gives.
-CASE_NAMES := workload grid_patch unaligned errors dup_index slot_reuse mixed cull_edges
+CASE_NAMES := workload grid_patch unaligned errors dup_index slot_reuse mixed cull_edges early_beat cone_negative_zero
 
 .PHONY: model model-bad cases cases-check
 

@@ -42,14 +42,14 @@
       "+test=ready_random +seed=1",
       "+test=grid_patch",
       "+test=unaligned",
-      "+test=errors",
+      "+test=errors +then=early_beat_descriptor,early_beat_record",
       "+test=dup_index",
       "+test=slot_reuse",
       "+test=reset_main +seed=2",
       "+test=reset_apb +seed=3",
       "+test=reset_both +seed=4",
       "+test=apb",
-      "+test=cull_edges"
+      "+test=cull_edges +then=cone_negative_zero"
     ]
   },
   "spec": "doc/spec.rst",

@@ -5,7 +5,7 @@ import sys
 from pathlib import Path
 
 from model import mfe_model
-from model.cull import SIGN_BIT, cull_meshlet, plane_distance
+from model.cull import SIGN_BIT, cone_terms, cull_meshlet, plane_distance
 from model.fma import QUIET_NAN, POSITIVE_INFINITY
 from model.mfe_model import (CTRL_CONE, CTRL_ENABLE, CTRL_FRUSTUM, LINE_BYTES, WINDOW_LINES, Memory, State,
                              descriptor_bytes)
@@ -688,10 +688,54 @@ def cull_edges_case():
     return case
 
 
+# EARLY BEATS
+
+def early_beat_case():
+    case = Case("early_beat", "Meshlets of 104, 111 and 60 triangles, two meshlets of 64 vertices whose records each "
+                "sit alone in a line, and one more, for beats that arrive before the address handshake of their read.",
+                0x0EA71, SEED + 9)
+    for triangles, vertices in ((104, 48), (111, 56), (60, 30)):
+        case.add_random_meshlet(triangles, vertices)
+    for _ in range(2):
+        first = case.take_records(64 * 8, align=8)
+        vertices = list(range(first, first + 64 * 8, 8))
+        case.write_records(first, [case.random.getrandbits(64) if k % 8 == 0 else 0 for k in range(64 * 8)])
+        case.add_meshlet(case.random_triangles(124, 64), vertices)
+    case.add_random_meshlet(40, 20)
+    return case
+
+
+# CONE TEST AT NEGATIVE ZERO
+
+# Camera at the origin: t is 0x257203F1 and q is 0x0B64CB77. The exact t * t - q is negative and below 2^-126 in
+# magnitude, so p becomes -0 and the meshlet is culled.
+NEGATIVE_ZERO_CONE = 0x62EDBABD
+NEGATIVE_ZERO_SPHERE = [0x186236B4, 0x178C0AA0, 0xA21E0D07, 0xA1C4A16A]
+
+
+def cone_negative_zero_case():
+    case = Case("cone_negative_zero", "The cone test with p = -0, which culls, on both cull pipes, between meshlets "
+                "that pass it.", 0x0C0E1, SEED + 10)
+    case.ctrl = CTRL_ENABLE | CTRL_CONE
+    terms = cone_terms(NEGATIVE_ZERO_SPHERE, NEGATIVE_ZERO_CONE, case.state.camera)
+    if terms["p"] != SIGN_BIT or not edge_culls(case, NEGATIVE_ZERO_SPHERE, NEGATIVE_ZERO_CONE):
+        raise ValueError(f"cone_negative_zero: p is {terms['p']:08x}, not a culled -0")
+    records = case.new_records(3)
+    open_sphere = sphere_words((0.0, 0.0, 50.0), 1.0)
+    for number in range(5):
+        culled = number in (0, 1, 3)
+        sphere = NEGATIVE_ZERO_SPHERE if culled else open_sphere
+        cone = NEGATIVE_ZERO_CONE if culled else OPEN_CONE
+        if edge_culls(case, sphere, cone) != culled:
+            raise ValueError(f"cone_negative_zero: meshlet {number} does not give culled={culled}")
+        case.add_meshlet([(0, 1, 2)], records, sphere=sphere, cone=cone, meshlet_id=number + 1)
+    return case
+
+
 # MAIN
 
 CASES = [workload_case, grid_patch_case, unaligned_case, errors_case, dup_index_case, slot_reuse_case,
-         mixed_case, cull_edges_case]
+         mixed_case, cull_edges_case, early_beat_case, cone_negative_zero_case]
 
 
 def main(arguments):

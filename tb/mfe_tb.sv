@@ -58,6 +58,7 @@ module mfe_tb;
   localparam int READY_RANDOM = 1;
   localparam int READY_STRETCHES = 2;
   localparam int READY_LOW = 3;
+  localparam int READY_GATED = 4;
 
   // CLOCKS AND RESETS
   logic clk = 1'b0;
@@ -224,6 +225,7 @@ module mfe_tb;
   bit offering = 1'b0;
   int gap_left = 0;
   int item_next = 0;
+  int item_gate = MAX_ITEMS;
   bit restart_pending = 1'b0;
   bit restart_valid = 1'b0;
   bit hold_until_release = 1'b0;
@@ -263,6 +265,25 @@ module mfe_tb;
   int descriptor_error_beats = 0;
   int list_error_beats = 0;
   int vertex_error_beats = 0;
+
+  // STRAY BEATS BEFORE THE ADDRESS HANDSHAKE
+  logic [63:0] ar_hold_ids = 64'd0;            // requests that wait while ar_mode is READY_GATED
+  logic [63:0] stray_ids = 64'd0;
+  bit stray_repeat = 1'b0;
+  bit strays_until_offered = 1'b0;
+  logic [1:0] stray_response = 2'd0;
+  int stray_next = 0;
+  int stray_sent_id = -1;
+  int strays_offered = 0;
+  int strays_unoffered = 0;
+  int strays_at_handshake = 0;
+  bit stray_with_release = 1'b0;
+  bit stray_before_read [0:63];
+  int reads_after_stray = 0;
+  bit phase_held = 1'b1;
+  bit phase_early = 1'b1;
+  bit phase_handshake = 1'b1;
+  bit cull_watch = 1'b0;
 
   // APB MASTER STATE
   bit apb_request = 1'b0;
@@ -654,7 +675,7 @@ module mfe_tb;
       if (offering) wi_data <= work_items[0];
     end else if (!offering) begin
       if (hold_until_release && rst_n) hold_until_release = 1'b0;
-      if (!hold_until_release && source_on && item_next < item_total) begin
+      if (!hold_until_release && source_on && item_next < item_total && item_next < item_gate) begin
         if (gap_left > 0) begin
           gap_left = gap_left - 1;
         end else if (gap_mode && random_below(4) == 0) begin
@@ -710,10 +731,17 @@ module mfe_tb;
     return total;
   endfunction
 
+  // A request on a held ID waits. Any other waits one cycle with axi_arready low, so it can be seen before its transfer.
+  function automatic bit gated_ready();
+    if (axi_arready || !axi_arvalid) return 1'b0;
+    return !ar_hold_ids[axi_arid];
+  endfunction
+
   function automatic bit next_ready(input int mode);
     case (mode)
       READY_HIGH: return 1'b1;
       READY_LOW: return 1'b0;
+      READY_GATED: return gated_ready();
       READY_RANDOM: begin
         if (random_below(400) == 0) ready_percent = 10 + 20 * int'(random_below(5));
         return random_below(100) < ready_percent;
@@ -866,6 +894,41 @@ module mfe_tb;
     progress_cycle = cycle;
   endtask
 
+  task automatic present_strays();
+    int id;
+    if (strays_until_offered && axi_arvalid) stray_ids[axi_arid] = 1'b0;
+    for (int step = 0; step < 64; step++) begin
+      id = (stray_next + step) % 64;
+      if (stray_ids[id] && read_count[id] == 0) begin
+        if (!stray_repeat) stray_ids[id] = 1'b0;
+        if (stray_with_release) ar_mode = READY_HIGH;
+        stray_with_release = 1'b0;
+        stray_next = (id + 1) % 64;
+        stray_sent_id = id;
+        stray_valid = 1'b1;
+        random_state = xorshift(random_state);
+        axi_rid <= 6'(id);
+        axi_rresp <= stray_response;
+        axi_rlast <= 1'b1;
+        axi_rdata <= {8{random_state}};
+        return;
+      end
+    end
+  endtask
+
+  // A read whose AR transfer is at this edge is already in read_count, and is not yet outstanding.
+  task automatic count_stray_beat();
+    bit handshake;
+    handshake = axi_arvalid && axi_arready && int'(axi_arid) == stray_sent_id;
+    if (read_count[stray_sent_id] != int'(handshake))
+      fail($sformatf("bench: a stray beat on ID %0d went out while a read on it was outstanding", stray_sent_id));
+    if (handshake) strays_at_handshake++;
+    else if (axi_arvalid && int'(axi_arid) == stray_sent_id) strays_offered++;
+    else strays_unoffered++;
+    stray_before_read[stray_sent_id] = 1'b1;
+    stray_sent_id = -1;
+  endtask
+
   task automatic reset_l1();
     for (int id = 0; id < 64; id++) begin
       read_head[id] = 0;
@@ -902,6 +965,7 @@ module mfe_tb;
         stray_valid = 1'b0;
         stray_beats = stray_beats + 1;
         progress_cycle = cycle;
+        if (stray_sent_id >= 0) count_stray_beat();
       end else if (beat_valid && axi_rready) begin
         take_beat();
       end
@@ -921,10 +985,18 @@ module mfe_tb;
         axi_rlast <= 1'b1;
         axi_rdata <= {8{random_state}};
       end
+      if (!beat_valid && !stray_valid && stray_ids != 64'd0) present_strays();
       if (!beat_valid && !stray_valid) present_beat();
     end
     axi_rvalid <= beat_valid || stray_valid;
     axi_arready <= next_ready(ar_mode);
+  end
+
+  always @(posedge clk) begin : reads_after_stray_beats
+    if (rst_n && axi_arvalid && axi_arready && stray_before_read[axi_arid]) begin
+      stray_before_read[axi_arid] = 1'b0;
+      reads_after_stray++;
+    end
   end
 
   // APB MASTER
@@ -1682,34 +1754,245 @@ module mfe_tb;
     end
   endtask
 
-  // RUN
+  // BEATS BEFORE THE ADDRESS HANDSHAKE
+  // A read is outstanding from its AR transfer until its beat, so a beat on ID 0 or 32 to 63 that comes before
+  // that transfer must be discarded with STATUS.ID_ERROR, and the read must then take its own beat.
 
-  initial begin : run
+  localparam logic [63:0] RECORD_IDS = {32'hFFFF_FFFF, 32'd0};
+
+  task automatic hold_reads(input logic [63:0] ids);
+    ar_hold_ids = ids;
+    ar_mode = READY_GATED;
+  endtask
+
+  task automatic send_strays(input logic [63:0] ids, input bit repeat_beats, input bit until_offered, input logic [1:0] response);
+    stray_repeat = repeat_beats;
+    strays_until_offered = until_offered;
+    stray_response = response;
+    stray_ids = ids;
+  endtask
+
+  task automatic wait_strays_sent(input string what);
+    int waited;
+    waited = 0;
+    while ((stray_ids != 64'd0 || stray_valid) && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (stray_ids != 64'd0 || stray_valid) fail($sformatf("bench: %s: stray beats still waiting after %0d cycles", what, waited));
+  endtask
+
+  task automatic wait_held_read(input logic [63:0] ids, input string what, output int id);
+    int waited;
+    waited = 0;
+    while (!(axi_arvalid && ids[axi_arid]) && waited < 5000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!(axi_arvalid && ids[axi_arid])) fail($sformatf("bench: no read of %s was offered within %0d cycles", what, waited));
+    id = int'(axi_arid);
+  endtask
+
+  task automatic wait_items_done(input int items);
+    while (!(pair_next >= pairs_before_item[items] && item_next >= items && outstanding_reads() == 0)) @(posedge clk);
+    wait_clk(50);
+  endtask
+
+  // The held read is released at the edge that presents the beat, so both transfers fall on the next edge
+  // while axi_rready stays high.
+  task automatic stray_at_handshake(input int id, input string what);
+    int earlier;
+    earlier = strays_at_handshake;
+    stray_with_release = 1'b1;
+    send_strays(64'd1 << id, 1'b0, 1'b0, 2'd3);
+    wait_strays_sent(what);
+    if (strays_at_handshake == earlier)
+      note($sformatf("warning: the %s fell after its read's AR transfer, since axi_rready was low", what));
+  endtask
+
+  task automatic check_id_error(input string what, input bit clear);
+    logic [31:0] status;
+    apb_read(STATUS, 1'b0, status);
+    if (!status[ID_ERROR]) fail($sformatf("STATUS.ID_ERROR is 0 after %s (STATUS %08h)", what, status));
+    if (clear) apb_write(STATUS, 32'd1 << ID_ERROR, 1'b0);
+  endtask
+
+  task automatic test_early_descriptor();
+    int id;
+    int waited;
+    int earlier;
+    int accepted;
+    tri_mode = READY_HIGH;
+    ar_mode = READY_HIGH;
+    configure();
+    enable();
+
+    // HELD ON AR
+    // Work items 0 and 1 are taken while the read of item 0 waits for axi_arready.
+    hold_reads(64'd1);
+    item_gate = 2;
+    start_traffic();
+    wait_held_read(64'd1, "work item 0", id);
+    for (waited = 0; waited < 100 && item_next < 2; waited++) @(posedge clk);
+    wait_clk(4);
+    if (phase_held) begin
+      send_strays(64'd1, 1'b0, 1'b0, 2'd3);
+      wait_strays_sent("beat on ID 0 while its read waits on AR");
+      if (strays_offered == 0) fail("bench: the beat on ID 0 did not go out while the descriptor read waited on AR");
+      wait_clk(40);
+    end
+    ar_mode = READY_HIGH;
+    wait_items_done(2);
+    if (phase_held) check_id_error("a beat on ID 0 while the descriptor read waited for axi_arready", phase_early || phase_handshake);
+
+    // BEFORE THE OFFER
+    // Beats on ID 0 go out back to back from before work item 2 is taken until its read shows on AR.
+    hold_reads(64'd1);
+    earlier = strays_unoffered;
+    if (phase_early) send_strays(64'd1, 1'b1, 1'b1, 2'd0);
+    wait_clk(4);
+    item_gate = 3;
+    for (waited = 0; waited < 5000 && item_next < 3; waited++) @(posedge clk);
+    if (item_next < 3) fail("bench: work item 2 was not taken within 5000 cycles");
+    accepted = strays_unoffered;
+    wait_held_read(64'd1, "work item 2", id);
+    if (phase_early) begin
+      wait_strays_sent("beats on ID 0 before the descriptor read is offered");
+      if (strays_unoffered == earlier) fail("bench: no beat on ID 0 went out before the descriptor read was offered");
+      note($sformatf("%0d beats on ID 0 before the read of work item 2 was offered, %0d of them after the item was taken",
+                     strays_unoffered - earlier, strays_unoffered - accepted));
+      wait_clk(40);
+    end
+    ar_mode = READY_HIGH;
+    wait_items_done(3);
+    if (phase_early) check_id_error("beats on ID 0 before the descriptor read was offered", phase_handshake);
+
+    // AT THE HANDSHAKE
+    hold_reads(64'd1);
+    item_gate = 4;
+    wait_held_read(64'd1, "work item 3", id);
+    wait_clk(4);
+    if (phase_handshake) stray_at_handshake(0, "beat on ID 0 at the descriptor read's AR transfer");
+    ar_mode = READY_HIGH;
+    wait_items_done(4);
+    if (phase_handshake) check_id_error("a beat on ID 0 at the edge of the descriptor read's AR transfer", 1'b0);
+
+    item_gate = MAX_ITEMS;
+    finish_case(test_name);
+    note($sformatf("%s: %0d stray beats, %0d while their read waited on AR, %0d at its AR transfer, %0d reads after a stray beat on their ID",
+                   test_name, stray_beats, strays_offered, strays_at_handshake, reads_after_stray));
+  endtask
+
+  task automatic test_early_record();
+    int id;
+    int reads_before;
+    tri_mode = READY_HIGH;
+    ar_mode = READY_HIGH;
+    configure();
+    enable();
+
+    // HELD ON AR
+    hold_reads(RECORD_IDS);
+    item_gate = 3;
+    start_traffic();
+    wait_held_read(RECORD_IDS, "vertex records", id);
+    wait_clk(4);
+    if (phase_held) begin
+      send_strays(64'd1 << id, 1'b0, 1'b0, 2'd3);
+      wait_strays_sent($sformatf("beat on ID %0d while its read waits on AR", id));
+      if (strays_offered == 0) fail($sformatf("bench: the beat on ID %0d did not go out while its read waited on AR", id));
+      wait_clk(40);
+    end
+    ar_mode = READY_HIGH;
+    wait_items_done(3);
+    if (phase_held) check_id_error($sformatf("a beat on ID %0d while its read waited for axi_arready", id), phase_early || phase_handshake);
+
+    // BEFORE THE OFFER
+    // Work items 3 and 4 read each record in a line of its own. While their first record read waits on AR,
+    // every other record ID gets one beat, including the IDs that the block has chosen but not yet offered.
+    hold_reads(RECORD_IDS);
+    item_gate = 5;
+    wait_held_read(RECORD_IDS, "work item 3", id);
+    wait_clk(16);
+    reads_before = reads_after_stray;
+    if (phase_early) begin
+      send_strays(RECORD_IDS & ~(64'd1 << id), 1'b0, 1'b1, 2'd0);
+      wait_strays_sent("beats on record IDs before their reads are offered");
+      wait_clk(40);
+    end
+    ar_mode = READY_HIGH;
+    wait_items_done(5);
+    if (phase_early) begin
+      if (reads_after_stray == reads_before) fail("bench: no record read was offered on an ID after its stray beat");
+      check_id_error("beats on record IDs before their reads were offered", phase_handshake);
+    end
+
+    // AT THE HANDSHAKE
+    hold_reads(RECORD_IDS);
+    item_gate = 6;
+    wait_held_read(RECORD_IDS, "work item 5", id);
+    wait_clk(4);
+    if (phase_handshake) stray_at_handshake(id, $sformatf("beat on ID %0d at its read's AR transfer", id));
+    ar_mode = READY_HIGH;
+    wait_items_done(6);
+    if (phase_handshake) check_id_error($sformatf("a beat on ID %0d at the edge of its read's AR transfer", id), 1'b0);
+
+    item_gate = MAX_ITEMS;
+    finish_case(test_name);
+    note($sformatf("%s: %0d stray beats, %0d while their read waited on AR, %0d at its AR transfer, %0d reads after a stray beat on their ID",
+                   test_name, stray_beats, strays_offered, strays_at_handshake, reads_after_stray));
+  endtask
+
+  // CONE TEST AT NEGATIVE ZERO
+  // Work items 0, 1 and 3 have p = -0, which culls. Every read waits one cycle on AR, so a read after their
+  // descriptors is seen before its transfer.
+
+  always @(posedge clk) begin : culled_read_watch
+    if (cull_watch && axi_arvalid && axi_arid != 6'd0)
+      fail($sformatf("meshlets %06h and %06h, which the cone test culls with p = -0, were not culled: a read on ID %0d at %010h followed their descriptors",
+                     work_items[0][63:40], work_items[1][63:40], axi_arid, axi_araddr));
+  end
+
+  task automatic test_cone_negative_zero();
+    logic [31:0] culled;
+    tri_mode = READY_HIGH;
+    hold_reads(64'd0);
+    apb_expect(CTRL, 32'd0, 32'hFFFF_FFFF, "CTRL after reset");
+    configure();
+    enable();
+    cull_watch = 1'b1;
+    item_gate = 2;
+    start_traffic();
+    while (item_next < 2) @(posedge clk);
+    culled = 32'd0;
+    for (int poll = 0; poll < 50 && culled != 32'd2; poll++) begin
+      wait_clk(20);
+      apb_read(CULLED, 1'b0, culled);
+    end
+    if (culled != 32'd2)
+      fail($sformatf("CULLED reads %0d after meshlets %06h and %06h, which the cone test culls with p = -0", culled,
+                     work_items[0][63:40], work_items[1][63:40]));
+    cull_watch = 1'b0;
+    item_gate = MAX_ITEMS;
+    finish_case(test_name);
+  endtask
+
+  // TEST
+  // Loads the test's case, resets both domains and runs the test.
+
+  task automatic run_test();
     bit stream;
     int stream_tri;
     int stream_ar;
     bit stream_gaps;
     bit stream_figure;
     string latency_name;
-    for (int index = 0; index < STATE_REGISTERS; index++) shadow[index] = 32'd0;
-    for (int id = 0; id < 64; id++) begin
-      read_head[id] = 0;
-      read_count[id] = 0;
-    end
-    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
-    void'($value$plusargs("seed=%d", seed));
-    void'($value$plusargs("case=%s", case_name));
-    verbose = $test$plusargs("verbose");
-    random_state = 64'h9E37_79B9_7F4A_7C15 ^ {32'd0, seed} ^ ({32'd0, seed} << 29);
-    if (random_state == 64'd0) random_state = 64'd1;
-    poll_state = poll_state ^ {seed, 32'd0};
-    note($sformatf("test %s, seed %0d", test_name, seed));
-
     case (test_name)
       "errors", "apb": load_case("errors");
       "reset_main", "reset_apb", "reset_both", "ready_random": load_case("mixed");
       "workload", "workload_stall": load_case("workload");
-      "grid_patch", "unaligned", "dup_index", "slot_reuse", "cull_edges": load_case(test_name);
+      "grid_patch", "unaligned", "dup_index", "slot_reuse", "cull_edges", "cone_negative_zero": load_case(test_name);
+      "early_beat_descriptor", "early_beat_record": load_case("early_beat");
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     initial_reset();
@@ -1761,6 +2044,66 @@ module mfe_tb;
     else if (test_name == "reset_apb") test_reset_apb();
     else if (test_name == "reset_both") test_reset_both();
     else if (test_name == "apb") test_apb();
+    else if (test_name == "early_beat_descriptor") test_early_descriptor();
+    else if (test_name == "early_beat_record") test_early_record();
+    else if (test_name == "cone_negative_zero") test_cone_negative_zero();
+  endtask
+
+  // FOLLOWING TESTS
+  // +then=A,B runs tests A and B after the first one, each from CTRL.ENABLE = 0 and a reset of both domains on its own
+  // case, so that the bench keeps to twelve runs. A following test starts only when every test before it has passed.
+
+  task automatic run_following_tests();
+    string names;
+    string name;
+    if (!$value$plusargs("then=%s", names)) return;
+    names = {names, ","};
+    name = "";
+    for (int i = 0; i < names.len(); i++) begin
+      if (names[i] != ",") begin
+        name = {name, names.substr(i, i)};
+      end else if (name != "") begin
+        if (failed) return;
+        source_on = 1'b0;
+        long_gaps = 1'b0;
+        expect_wi_closed = 1'b0;
+        apb_write(CTRL, ctrl_value & ~32'd1, 1'b0);
+        expect_wi_closed = 1'b1;
+        case_name = "";
+        test_name = name;
+        note($sformatf("test %s follows", test_name));
+        run_test();
+        name = "";
+      end
+    end
+  endtask
+
+  // RUN
+
+  initial begin : run
+    string phase_name;
+    for (int index = 0; index < STATE_REGISTERS; index++) shadow[index] = 32'd0;
+    for (int id = 0; id < 64; id++) begin
+      read_head[id] = 0;
+      read_count[id] = 0;
+    end
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("case=%s", case_name));
+    verbose = $test$plusargs("verbose");
+    if ($value$plusargs("phase=%s", phase_name)) begin
+      phase_held = phase_name == "held";
+      phase_early = phase_name == "early";
+      phase_handshake = phase_name == "handshake";
+      if (!phase_held && !phase_early && !phase_handshake) fail($sformatf("unknown phase %s", phase_name));
+    end
+    random_state = 64'h9E37_79B9_7F4A_7C15 ^ {32'd0, seed} ^ ({32'd0, seed} << 29);
+    if (random_state == 64'd0) random_state = 64'd1;
+    poll_state = poll_state ^ {seed, 32'd0};
+    note($sformatf("test %s, seed %0d", test_name, seed));
+
+    run_test();
+    run_following_tests();
 
     if (!failed) begin
       $display("BENCH PASS");
