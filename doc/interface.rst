@@ -291,12 +291,14 @@ Read IDs
 
 Reads on one ID must return in issue order, as AXI4 requires, and reads on
 different IDs may return in any order. The block keeps at most one read
-outstanding on each of IDs 32 to 63, and can take a beat on every cycle. A beat on an ID that is never issued (3 to 31), or on ID 0 or
-one of IDs 32 to 63 with no read outstanding, is discarded and sets
-``STATUS.ID_ERROR``. Beats on IDs 1 and 2 must answer a read; the block does
-not check them. ``rst_n`` is also the reset of the
-L1's read port, so no beat of a read issued before a main reset may arrive
-after it. The integration notes repeat this rule.
+outstanding on each of IDs 32 to 63, and can take a beat on every cycle. A
+read is outstanding from its AR handshake until its beat, and a beat that
+transfers at the edge of that handshake or earlier does not answer it. A beat
+on an ID that is never issued (3 to 31), or on ID 0 or one of IDs 32 to 63
+with no read outstanding, is discarded and sets ``STATUS.ID_ERROR``. Beats on
+IDs 1 and 2 must answer a read; the block does not check them. ``rst_n`` is
+also the reset of the L1's read port, so no beat of a read issued before a
+main reset may arrive after it. The integration notes repeat this rule.
 
 Culling
 -------
@@ -330,6 +332,7 @@ cone test computes, in this order:
    p  = fma(t, t, -q)
 
 and culls when ``ci > 0``, ``t > 0`` and ``p >= 0`` (both false on a NaN).
+A zero ``p`` of either sign passes ``p >= 0``.
 This is the squared form of ``dot(center - camera, axis) >= cutoff x
 |center - camera| + radius`` with axis and cutoff scaled by 127.
 

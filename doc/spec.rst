@@ -127,7 +127,7 @@ port is shared between row writes and row reads. Writes win, and a row is
 reserved when its read is issued, so a descriptor beat never waits and
 ``r_ready`` is always 1. The head row goes to ``mfe_cull`` straight from the
 SRAM outputs as ``sphere``, ``cone``, ``bypass`` and ``side``. A beat on ID 0
-with no read outstanding is dropped with ``id_error``.
+that ``mfe_r_in`` marks as answering no read is dropped with ``id_error``.
 
 ============== === ===== ============================================
 Port           Dir Width Use
@@ -144,6 +144,7 @@ r_valid        in  1     Beat on ID 0 from mfe_r_in
 r_ready        out 1
 r_data         in  512
 r_resp         in  2
+r_expected     in  1     A descriptor read was outstanding at the beat's capture
 queue_ce       out 1     Queue SRAM wrapper port
 queue_we       out 1
 queue_addr     out 6
@@ -188,13 +189,27 @@ ID 0 to ``mfe_desc_fetch``, ID 1 to ``mfe_index_pack``, ID 2 to
 on any other ID is dropped with ``id_error``. A stalled head holds the beats
 behind it.
 
+A read is outstanding from the edge of its AR handshake until its beat, so a
+beat on ID 0 or on IDs 32 to 63 is judged against the handshakes at earlier
+edges than its capture. The handshake is registered from the ports, and a
+count of descriptor reads and one bit for each record ID follow the reads
+taken and answered. Each beat is judged in the cycle after its capture and
+answers a read when the count is not zero, or when its ID's bit is set. It
+then clears what it answered, and the result (``beat_expected``) travels with
+the beat through the skid buffer, so a beat that waits behind a stalled head
+is not judged against later handshakes.
+
 ============== === ===== ============================================
 Port           Dir Width Use
 ============== === ===== ============================================
 axi_r*         ...       Port group
+ar_valid       in  1     ``axi_arvalid``, ``axi_arready`` and ``axi_arid``
+ar_ready       in  1
+ar_id          in  6
 beat_data      out 512   Head beat, shared by every consumer
 beat_resp      out 2
 beat_id        out 6
+beat_expected  out 1     The head beat answers a read on ID 0 or 32 to 63
 desc_valid     out 1     ID 0
 desc_ready     in  1
 list_valid     out 1     ID 1
@@ -349,10 +364,11 @@ n + 3     Bank written; ``write_valid`` with the lane count; ID freed
 
 The requirement allows edge ``n + 4``. The bank-side write registers are clock
 gated. A lane of a beat with an error response is still written (the data is
-not used) and reported with ``write_error``.
+not used) and reported with ``write_error``. A beat that ``mfe_r_in`` marks
+as answering no read is dropped with ``id_error`` and frees no ID.
 
-Ports: ``vertex_valid``, ``beat_data``, ``beat_resp``, ``beat_id`` from
-``mfe_r_in``, ``table_*``, ``id_free*``, ``write_*`` to ``mfe_gather``, and
+Ports: ``vertex_valid``, ``beat_data``, ``beat_resp``, ``beat_id``,
+``beat_expected`` from ``mfe_r_in``, ``table_*``, ``id_free*``, ``write_*`` to ``mfe_gather``, and
 ``bank_we[7:0]``, ``bank_waddr[47:0]``, ``bank_wdata[511:0]`` to the banks.
 
 mfe_tri_seq

@@ -823,8 +823,9 @@ foreach scene {slow fast} {
 write_db $results/7_cts.odb
 
 # CLOCK PINS AND PORT REGISTERS
-# The specification's clock-pin slew is 60 ps at the typical corner, and the slow corner's slew bounds it. Port
-# registers must lie within 30 ps of the mean register arrival. Both are read here at the slow corner.
+# The specification's clock-pin slew is 60 ps at the typical corner, and the slow corner's slew bounds it. Sign-off
+# holds port registers within 5% of the period (47.05 ps) of the mean register arrival. Both are read here at the slow
+# corner.
 set slews {}
 set register_arrivals {}
 foreach inst [$block getInsts] {

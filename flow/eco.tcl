@@ -186,10 +186,10 @@ proc report_scenes {label} {
 }
 
 # PORT REGISTERS
-# Sign-off holds the registers on port paths within 30 ps of the mean clock arrival at every corner. The tree builder
-# can hang a register on a branch net instead of a leaf, a leaf buffer's delay early: after run 6's tree,
-# u_r_in.input_beat_q[310]_reg sat 37.4 ps ahead of the mean at SS, with every other port register within 21 ps.
-# A port register more than 20 ps early at SS gets a clock buffer of its own beside it.
+# Sign-off holds the registers on port paths within 5% of the period (47.05 ps) of the mean clock arrival at every
+# corner. The tree builder can hang a register on a branch net instead of a leaf, a leaf buffer's delay early: after
+# run 6's tree, u_r_in.input_beat_q[310]_reg sat 37.4 ps ahead of the mean at SS, with every other port register
+# within 21 ps. A port register more than 20 ps early at SS gets a clock buffer of its own beside it.
 source [file dirname [info script]]/port_registers.tcl
 
 proc clock_root {net} {

@@ -103,6 +103,7 @@ module mfe #(
     wire [511:0] beat_data;
     wire [1:0]   beat_resp;
     wire [5:0]   beat_id;
+    wire         beat_expected;
     wire         desc_beat_valid;
     wire         desc_beat_ready;
     wire         list_beat_valid;
@@ -122,9 +123,13 @@ module mfe #(
         .axi_rid      (axi_rid),
         .axi_rresp    (axi_rresp),
         .axi_rlast    (axi_rlast),
+        .ar_valid     (axi_arvalid),
+        .ar_ready     (axi_arready),
+        .ar_id        (axi_arid),
         .beat_data    (beat_data),
         .beat_resp    (beat_resp),
         .beat_id      (beat_id),
+        .beat_expected (beat_expected),
         .desc_valid   (desc_beat_valid),
         .desc_ready   (desc_beat_ready),
         .list_valid   (list_beat_valid),
@@ -174,6 +179,7 @@ module mfe #(
         .r_ready     (desc_beat_ready),
         .r_data      (beat_data),
         .r_resp      (beat_resp),
+        .r_expected  (beat_expected),
         .queue_ce    (queue_ce),
         .queue_we    (queue_we),
         .queue_addr  (queue_addr),
@@ -397,6 +403,7 @@ module mfe #(
         .beat_data    (beat_data),
         .beat_resp    (beat_resp),
         .beat_id      (beat_id),
+        .beat_expected (beat_expected),
         .table_write  (table_write),
         .table_id     (table_id),
         .table_slot   (table_slot),

@@ -600,10 +600,10 @@ module mfe_cull_pipe #(
     wire result_nan = (fma_result[30:23] == 8'hFF) & (|fma_result[22:0]);
     wire result_zero = fma_result[30:0] == 31'd0;
     wire plane_culls = less_than(fma_result, compare_radius);
-    // A NaN t makes p a NaN, which fails the p test, so t > 0 needs no NaN test. p = t * t - q
-    // is never -0, because t * t is never negative, so p >= 0 is its sign bit.
+    // A NaN t makes p a NaN, which fails the p test, so t > 0 needs no NaN test. p can be -0,
+    // since a tiny negative t * t - q flushes to a zero of its sign, and -0 passes p >= 0.
     wire dot_positive = ~fma_result[31] & ~result_zero;
-    wire square_not_negative = ~result_nan & ~fma_result[31];
+    wire square_not_negative = ~result_nan & (~fma_result[31] | result_zero);
 
     // CULL FLAGS
     reg frustum_hit;

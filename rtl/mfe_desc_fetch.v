@@ -15,6 +15,7 @@ module mfe_desc_fetch (
     output wire         r_ready,
     input  wire [511:0] r_data,
     input  wire [1:0]   r_resp,
+    input  wire         r_expected,
     output wire         queue_ce,
     output wire         queue_we,
     output wire [5:0]   queue_addr,
@@ -115,10 +116,9 @@ module mfe_desc_fetch (
     endgenerate
 
     // RETURN
-    // A beat on ID 0 with no read sent is dropped, since it would write a
-    // row that no work item owns.
-    wire expected = outstanding_q > {3'd0, ar_valid_q};
-    wire write = r_valid & expected;
+    // A beat on ID 0 that mfe_r_in found with no read outstanding on AR is
+    // dropped, since it would write a row that no work item owns.
+    wire write = r_valid & r_expected;
 
     assign r_ready = 1'b1;
 
@@ -183,7 +183,7 @@ module mfe_desc_fetch (
                 head_valid_q <= 1'b0;
             desc_error <= write & read_error;
             count_error <= write & ~read_error & count_bad;
-            id_error <= r_valid & ~expected;
+            id_error <= r_valid & ~r_expected;
         end
     end
 

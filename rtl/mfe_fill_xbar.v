@@ -7,6 +7,7 @@ module mfe_fill_xbar (
     input  wire [511:0] beat_data,
     input  wire [1:0]   beat_resp,
     input  wire [5:0]   beat_id,
+    input  wire         beat_expected,
     input  wire         table_write,
     input  wire [4:0]   table_id,
     input  wire [2:0]   table_slot,
@@ -25,7 +26,6 @@ module mfe_fill_xbar (
 );
 
     // ID TABLE
-    reg [31:0] entry_valid;
     wire [2:0]  entry_slot [0:31];
     wire [7:0]  entry_lanes [0:31];
     wire [47:0] entry_index [0:31];
@@ -59,18 +59,6 @@ module mfe_fill_xbar (
         end
     endgenerate
 
-    // An entry is used by exactly one beat, so the lookup retires it.
-    always @(posedge clk) begin
-        if (!reset_n) begin
-            entry_valid <= 32'd0;
-        end else begin
-            if (vertex_valid)
-                entry_valid[lookup_id] <= 1'b0;
-            if (table_write)
-                entry_valid[table_id] <= 1'b1;
-        end
-    end
-
     // LOOKUP STAGE (EDGE N+1)
     reg         look_valid;
     reg         look_error;
@@ -85,8 +73,8 @@ module mfe_fill_xbar (
             look_valid <= 1'b0;
             id_error <= 1'b0;
         end else begin
-            look_valid <= vertex_valid & entry_valid[lookup_id];
-            id_error <= vertex_valid & ~entry_valid[lookup_id];
+            look_valid <= vertex_valid & beat_expected;
+            id_error <= vertex_valid & ~beat_expected;
         end
     end
 

@@ -9,9 +9,13 @@ module mfe_r_in (
     input  wire [5:0]   axi_rid,
     input  wire [1:0]   axi_rresp,
     input  wire         axi_rlast,
+    input  wire         ar_valid,
+    input  wire         ar_ready,
+    input  wire [5:0]   ar_id,
     output wire [511:0] beat_data,
     output wire [1:0]   beat_resp,
     output wire [5:0]   beat_id,
+    output wire         beat_expected,
     output wire         desc_valid,
     input  wire         desc_ready,
     output wire         list_valid,
@@ -34,6 +38,7 @@ module mfe_r_in (
     reg         read_pointer_q;
     wire [519:0] entry_beat [0:1];
     wire [4:0]   entry_class [0:1];
+    wire         entry_expected [0:1];
 
     // CAPTURE
     // The input register loads in every cycle, since it never holds a beat
@@ -57,6 +62,46 @@ module mfe_r_in (
     assign input_class[3] = input_id[5];
     assign input_class[4] = ~input_id[5] & (input_id[4:2] != 3'd0 | input_id[1:0] == 2'd3);
 
+    // READS OUTSTANDING
+    // A beat on ID 0 or on IDs 32 to 63 answers a read only when the read's
+    // AR handshake came at an earlier edge than the beat's capture. Each beat
+    // is judged in the cycle after its capture, against the handshakes before
+    // that edge, and the judgement travels with it through the skid buffer,
+    // where it may wait behind a stalled head.
+    reg        ar_desc_q;                      // descriptor read taken at the last edge
+    reg        ar_record_q;                    // record read taken at the last edge
+    reg [4:0]  ar_slot_q;
+    reg [3:0]  desc_outstanding_q;
+    reg [31:0] record_outstanding_q;           // by ID - 32
+
+    wire ar_taken = ar_valid & ar_ready;
+    wire desc_expected = desc_outstanding_q != 4'd0;
+    wire record_expected = record_outstanding_q[input_id[4:0]];
+    wire input_expected = input_class[0] ? desc_expected : record_expected;
+    wire desc_answer = input_valid_q & input_class[0] & desc_expected;
+    wire record_answer = input_valid_q & input_class[3] & record_expected;
+
+    always @(posedge clk) begin
+        if (!reset_n) begin
+            ar_desc_q <= 1'b0;
+            ar_record_q <= 1'b0;
+            desc_outstanding_q <= 4'd0;
+            record_outstanding_q <= 32'd0;
+        end else begin
+            ar_desc_q <= ar_taken & (ar_id == 6'd0);
+            ar_record_q <= ar_taken & ar_id[5];
+            desc_outstanding_q <= desc_outstanding_q + {3'd0, ar_desc_q} - {3'd0, desc_answer};
+            if (record_answer)
+                record_outstanding_q[input_id[4:0]] <= 1'b0;
+            if (ar_record_q)
+                record_outstanding_q[ar_slot_q] <= 1'b1;
+        end
+    end
+
+    always @(posedge clk) begin
+        ar_slot_q <= ar_id[4:0];
+    end
+
     // HEAD BEAT
     // With the skid buffer empty the input register itself is the head, so a
     // beat is offered in the cycle after its capture edge.
@@ -64,6 +109,7 @@ module mfe_r_in (
     wire head_valid = ~skid_empty | input_valid_q;
     wire [519:0] head_beat = skid_empty ? input_beat_q : entry_beat[read_pointer_q];
     wire [4:0] head_class = skid_empty ? input_class : entry_class[read_pointer_q];
+    wire head_expected = skid_empty ? input_expected : entry_expected[read_pointer_q];
 
     wire stalled = (head_class[0] & ~desc_ready) | (head_class[1] & ~list_ready) | (head_class[2] & ~index_ready);
     wire taken = head_valid & ~stalled;
@@ -115,6 +161,7 @@ module mfe_r_in (
             wire        entry_clk;
             reg [519:0] beat_q;
             reg [4:0]   class_q;
+            reg         expected_q;
 
             mfe_clock_gate u_clock_gate (
                 .clk         (clk),
@@ -126,10 +173,12 @@ module mfe_r_in (
             always @(posedge entry_clk) begin
                 beat_q <= input_beat_q;
                 class_q <= input_class;
+                expected_q <= input_expected;
             end
 
             assign entry_beat[k] = beat_q;
             assign entry_class[k] = class_q;
+            assign entry_expected[k] = expected_q;
         end
     endgenerate
 
@@ -138,6 +187,7 @@ module mfe_r_in (
     assign beat_data = head_beat[511:0];
     assign beat_resp = head_beat[513:512];
     assign beat_id = head_beat[519:514];
+    assign beat_expected = head_expected;
     assign desc_valid = head_valid & head_class[0];
     assign list_valid = head_valid & head_class[1];
     assign index_valid = head_valid & head_class[2];

@@ -10,15 +10,16 @@ synth = "$build/1_synth.v"
 odb = "$build/9_final.odb"
 gds = "$build/9_final.gds"
 
-# RELEASE 1.1
-# Own goals of this release against release 1.0 (run 8): less area and power than 1.0, and setup and hold margin back.
+# RELEASE 1.2
+# Own goals of this release against release 1.1 (run 11): the read-ID and cone-test mend costs at most 1% of area and
+# power, and keeps 1.1's setup and hold margin goals.
 [[goal]]
 figure = "cell_area_um2"
-max = 16619
+max = 16456
 
 [[goal]]
 figure = "power_mw"
-max = 100.48
+max = 101.31
 
 [[goal]]
 figure = "setup_slack_ns"

@@ -86,6 +86,7 @@ module desc_fetch_tb;
         .r_ready(r_ready),
         .r_data(r_data),
         .r_resp(r_resp),
+        .r_expected(~stray_beat),
         .queue_ce(queue_ce),
         .queue_we(queue_we),
         .queue_addr(queue_addr),

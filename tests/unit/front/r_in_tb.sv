@@ -19,6 +19,9 @@ module r_in_tb;
     reg  [511:0] axi_rdata = 512'd0;
     reg  [5:0]   axi_rid = 6'd0;
     reg  [1:0]   axi_rresp = 2'd0;
+    reg          ar_valid = 1'b0;
+    reg          ar_ready = 1'b0;
+    reg  [5:0]   ar_id = 6'd0;
     reg          desc_ready = 1'b0;
     reg          list_ready = 1'b0;
     reg          index_ready = 1'b0;
@@ -26,6 +29,7 @@ module r_in_tb;
     wire [511:0] beat_data;
     wire [1:0]   beat_resp;
     wire [5:0]   beat_id;
+    wire         beat_expected;
     wire         desc_valid;
     wire         list_valid;
     wire         index_valid;
@@ -42,9 +46,13 @@ module r_in_tb;
         .axi_rid(axi_rid),
         .axi_rresp(axi_rresp),
         .axi_rlast(1'b1),
+        .ar_valid(ar_valid),
+        .ar_ready(ar_ready),
+        .ar_id(ar_id),
         .beat_data(beat_data),
         .beat_resp(beat_resp),
         .beat_id(beat_id),
+        .beat_expected(beat_expected),
         .desc_valid(desc_valid),
         .desc_ready(desc_ready),
         .list_valid(list_valid),
@@ -62,6 +70,7 @@ module r_in_tb;
         logic [519:0] beat;
         integer       edge_number;
         logic         unblocked;
+        logic         expected;
     } beat_t;
 
     beat_t pending [$];
@@ -71,6 +80,18 @@ module r_in_tb;
     integer vertex_next_cycle = 0;
     integer max_pending = 0;
     reg stray_last = 1'b0;
+
+    // READS OUTSTANDING
+    // A read is outstanding from the edge of its AR handshake, so a beat
+    // captured at that edge or before it answers nothing. The AR stimulus
+    // draws from a random stream of its own, which leaves the R stimulus of
+    // each seed as it was.
+    integer ar_seed = 7;
+    integer ar_pct = 0;
+    integer desc_reads = 0;
+    reg [31:0] record_reads = 32'd0;
+    integer answered [2];
+    integer unanswered [2];
 
     // STIMULUS SETTINGS
     integer rvalid_pct = 50;
@@ -147,6 +168,9 @@ module r_in_tb;
                     fail($sformatf("valids %b for ID %0d", valids, pending[0].beat[519:514]));
                 if ({beat_id, beat_resp, beat_data} !== pending[0].beat)
                     fail($sformatf("head beat %0d wrong: ID %0d serial %0d", captured, beat_id, beat_data[31:0]));
+                if ((kind == 0 || kind == 3) && beat_expected !== pending[0].expected)
+                    fail($sformatf("beat_expected %b for ID %0d captured at cycle %0d, model %b", beat_expected,
+                                   beat_id, pending[0].edge_number, pending[0].expected));
                 case (kind)
                     0: taken = desc_ready;
                     1: taken = list_ready;
@@ -170,6 +194,20 @@ module r_in_tb;
                 entry.beat = {axi_rid, axi_rresp, axi_rdata};
                 entry.edge_number = cycle;
                 entry.unblocked = pending.size() == 0;
+                entry.expected = 1'b0;
+                if (axi_rid == 6'd0 && desc_reads != 0) begin
+                    entry.expected = 1'b1;
+                    desc_reads = desc_reads - 1;
+                end else if (axi_rid[5] && record_reads[axi_rid[4:0]]) begin
+                    entry.expected = 1'b1;
+                    record_reads[axi_rid[4:0]] = 1'b0;
+                end
+                if (axi_rid == 6'd0 || axi_rid[5]) begin
+                    if (entry.expected)
+                        answered[axi_rid[5]] = answered[axi_rid[5]] + 1;
+                    else
+                        unanswered[axi_rid[5]] = unanswered[axi_rid[5]] + 1;
+                end
                 pending.push_back(entry);
                 captured = captured + 1;
                 if (counting)
@@ -179,6 +217,21 @@ module r_in_tb;
                 max_pending = pending.size();
             if (pending.size() > 2)
                 fail("more than two beats held");
+
+            // AR HANDSHAKE
+            // Counted after the capture above, so that a beat at the same
+            // edge does not answer it.
+            if (ar_valid && ar_ready) begin
+                if (ar_id == 6'd0)
+                    desc_reads = desc_reads + 1;
+                else
+                    record_reads[ar_id[4:0]] = 1'b1;
+            end
+        end
+
+        if (!reset_n) begin
+            desc_reads = 0;
+            record_reads = 32'd0;
         end
 
         // NEXT BEAT
@@ -191,6 +244,17 @@ module r_in_tb;
                 axi_rdata[32 * word +: 32] <= $urandom();
             axi_rdata[31:0] <= captured + 1;
         end
+        // NEXT READ
+        // One read at a time on each record ID, and at most eight descriptor
+        // reads outstanding, as the block issues them.
+        if (!ar_valid || ar_ready) begin
+            logic [5:0] next_id;
+            next_id = ($unsigned($random(ar_seed)) % 4 == 0) ? 6'd0 : 6'(32 + $unsigned($random(ar_seed)) % 32);
+            ar_valid <= reset_n && ($unsigned($random(ar_seed)) % 100) < ar_pct &&
+                        (next_id == 6'd0 ? desc_reads < 7 : !record_reads[next_id[4:0]]);
+            ar_id <= next_id;
+        end
+        ar_ready <= ($unsigned($random(ar_seed)) % 100) < 60;
         desc_ready <= $urandom_range(99) < desc_pct;
         list_ready <= $urandom_range(99) < list_pct;
         index_ready <= $urandom_range(99) < index_pct;
@@ -208,6 +272,11 @@ module r_in_tb;
         void'($urandom(seed));
         for (phase = 0; phase < 5; phase = phase + 1)
             delivered[phase] = 0;
+        answered[0] = 0;
+        answered[1] = 0;
+        unanswered[0] = 0;
+        unanswered[1] = 0;
+        ar_seed = seed + 7;
         repeat (4) @(posedge clk);
 
         for (phase = 0; phase < 40; phase = phase + 1) begin
@@ -216,6 +285,7 @@ module r_in_tb;
             list_pct = (phase % 5 == 0) ? 100 : $urandom_range(0, 100);
             index_pct = (phase % 6 == 0) ? 100 : $urandom_range(0, 100);
             reset_pct = (phase % 7 == 3) ? 20 : 0;
+            ar_pct = (phase % 2 == 0) ? 0 : 10 * (phase % 10);
             repeat (500) @(posedge clk);
         end
 
@@ -240,8 +310,12 @@ module r_in_tb;
 
         $display("captured %0d desc %0d list %0d index %0d vertex %0d (%0d unblocked, next cycle) stray %0d discarded by reset %0d most held %0d full-rate %0d/200",
                  captured, delivered[0], delivered[1], delivered[2], delivered[3], vertex_next_cycle, delivered[4], discarded, max_pending, burst_captures);
+        $display("descriptor beats answering a read %0d, answering none %0d; record beats answering a read %0d, answering none %0d",
+                 answered[0], unanswered[0], answered[1], unanswered[1]);
         if (delivered[4] == 0 || vertex_next_cycle < 1000 || max_pending < 2)
             fail("stray beats, unblocked vertex beats or two held beats not seen");
+        if (answered[0] < 100 || unanswered[0] < 100 || answered[1] < 100 || unanswered[1] < 100)
+            fail("beats that answer a read and beats that answer none not both seen on ID 0 and on record IDs");
         if (errors == 0)
             $display("BENCH PASS");
         else

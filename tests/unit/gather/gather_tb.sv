@@ -133,7 +133,7 @@ module gather_tb;
     mfe_fill_xbar u_fill (
         .clk (clk), .reset_n (reset_n), .scan_en (scan_en),
         .vertex_valid (vertex_valid), .beat_data (beat_data), .beat_resp (beat_resp), .beat_id (beat_id),
-        .table_write (table_write), .table_id (table_id), .table_slot (table_slot), .table_lanes (table_lanes),
+        .beat_expected (head_expected), .table_write (table_write), .table_id (table_id), .table_slot (table_slot), .table_lanes (table_lanes),
         .table_index (table_index), .id_free (id_free), .id_free_id (id_free_id),
         .write_valid (write_valid), .write_slot (write_slot), .write_count (write_count), .write_error (write_error),
         .bank_we (bank_we), .bank_waddr (bank_waddr), .bank_wdata (bank_wdata)
@@ -617,6 +617,7 @@ module gather_tb;
     logic [5:0]   head_id;
     logic [511:0] head_data;
     logic [1:0]   head_resp;
+    logic         head_expected;               // a read on the beat's ID was taken on AR before it
 
     assign beat_data = head_data;
     assign beat_resp = head_resp;
@@ -659,6 +660,7 @@ module gather_tb;
                     head_id <= 6'(stray_id);
                     head_data <= {16{32'hdead_beef}};
                     head_resp <= 2'd0;
+                    head_expected <= 1'b0;
                     stray_beat = 1'b0;
                 end else if (candidates.size() != 0) begin
                     int id;
@@ -668,6 +670,7 @@ module gather_tb;
                     head_valid <= 1'b1;
                     head_id <= 6'(id);
                     head_resp <= r.error ? 2'd2 : 2'd0;
+                    head_expected <= 1'b1;
                     head_data <= (r.error && id != 2) ? {16{$urandom()}} : read_line(r.address);
                     if (id >= 32) begin
                         fill_t f;
