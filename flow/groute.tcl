@@ -112,7 +112,7 @@ repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
 repair_hold_data $data_margin $setup_margin
 repair_hold $hold_margin $setup_margin
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/route_congestion_incremental.rpt
+global_route -end_incremental -allow_congestion
 
 # The first round's slack is its own estimate of the new buffers' wires. Once legalised and routed they cost more:
 # in run 5 hold at the fast corner only went from -9.3 ps to -4.4 ps, and in run 6 setup at the slow corner came
@@ -124,7 +124,13 @@ repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
 repair_hold_data $data_margin $setup_margin
 repair_hold $hold_margin $setup_margin
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/route_congestion_incremental.rpt
+global_route -end_incremental -allow_congestion
+
+# FINAL GLOBAL ROUTE
+# The incremental route gives the moved cells' nets only a few passes against overflow. In run 12 the second round's
+# incremental route ended with congestion (GRT-0116) where run 11's had passed. Every net is routed again here with
+# the congestion passes of the first route, and any overflow left stops the stage.
+global_route -congestion_iterations 100 -congestion_report_file $reports/route_congestion_final.rpt -verbose
 puts "ROUTE repair on the global route added [expr {[llength [$block getInsts]] - $cells_before}] cells in [expr {[clock seconds] - $start}] s"
 check_placement -verbose
 global_connect
