@@ -273,58 +273,58 @@ region, both taken in rotation (slot ``k mod 8`` and region ``k mod 5`` for the
 
 A response error on ID 2 or on a vertex line sets the slot's error flag.
 
-============== === ===== ============================================
-Port           Dir Width Use
-============== === ===== ============================================
-in_valid       in  1     From mfe_cull
-in_ready       out 1
-in_culled      in  1
-in_bypass      in  1
-in_side        in  104
-cfg_vi_base    in  40
-cfg_tri_base   in  40
-cfg_vb_base    in  40
-ar_valid       out 1     To mfe_ar_arb
-ar_ready       in  1
-ar_addr        out 40
-ar_size        out 3
-ar_id          out 6
-index_valid    in  1     Beat on ID 2 from mfe_r_in
-index_ready    out 1
-beat_data      in  512
-beat_resp      in  2
-job_valid      out 1     To mfe_index_pack
-job_ready      in  1
-job_region     out 3
-job_offset     out 6     Byte of the list start within its first line
-job_lines      out 3     Lines to be returned, 1 to 7
-job_rows       out 4     Rows to be written, 1 to 12
-table_write    out 1     To mfe_fill_xbar: ID table entry
-table_id       out 5     ID minus 32
-table_slot     out 3
-table_lanes    out 8     Lane valid
-table_index    out 48    Local index of each lane, 6 bits a lane
-id_free        in  1     From mfe_fill_xbar: an ID's beat has returned
-id_free_id     in  5
-write_valid    in  1     From mfe_fill_xbar, at the bank write edge
-write_slot     in  3
-write_count    in  4
-write_error    in  1
-mq_valid       out 1     Meshlet queue to mfe_tri_seq
-mq_ready       in  1
-mq_slot        out 3
-mq_region      out 3
-mq_vertex_count out 7
-mq_triangle_count out 7
-mq_id          out 24
-mq_error_meshlet out 1
-slot_complete  out 8
-slot_error     out 8
-slot_release   in  1     From mfe_tri_seq: free the oldest slot and region
-culled_event   out 1
-vertex_error   out 1     Event for STATUS.VERTEX_ERROR
-busy           out 1
-============== === ===== ============================================
+================== === ===== ============================================
+Port               Dir Width Use
+================== === ===== ============================================
+in_valid           in  1     From mfe_cull
+in_ready           out 1
+in_culled          in  1
+in_bypass          in  1
+in_side            in  104
+cfg_vi_base        in  40
+cfg_tri_base       in  40
+cfg_vb_base        in  40
+ar_valid           out 1     To mfe_ar_arb
+ar_ready           in  1
+ar_addr            out 40
+ar_size            out 3
+ar_id              out 6
+index_valid        in  1     Beat on ID 2 from mfe_r_in
+index_ready        out 1
+beat_data          in  512
+beat_resp          in  2
+job_valid          out 1     To mfe_index_pack
+job_ready          in  1
+job_region         out 3
+job_offset         out 6     Byte of the list start within its first line
+job_lines          out 3     Lines to be returned, 1 to 7
+job_rows           out 4     Rows to be written, 1 to 12
+table_write        out 1     To mfe_fill_xbar: ID table entry
+table_id           out 5     ID minus 32
+table_slot         out 3
+table_lanes        out 8     Lane valid
+table_index        out 48    Local index of each lane, 6 bits a lane
+id_free            in  1     From mfe_fill_xbar: an ID's beat has returned
+id_free_id         in  5
+write_valid        in  1     From mfe_fill_xbar, at the bank write edge
+write_slot         in  3
+write_count        in  4
+write_error        in  1
+mq_valid           out 1     Meshlet queue to mfe_tri_seq
+mq_ready           in  1
+mq_slot            out 3
+mq_region          out 3
+mq_vertex_count    out 7
+mq_triangle_count  out 7
+mq_id              out 24
+mq_error_meshlet   out 1
+slot_complete      out 8
+slot_error         out 8
+slot_release       in  1     From mfe_tri_seq: free the oldest slot and region
+culled_event       out 1
+vertex_error       out 1     Event for STATUS.VERTEX_ERROR
+busy               out 1
+================== === ===== ============================================
 
 mfe_index_pack
 ~~~~~~~~~~~~~~
