@@ -169,3 +169,17 @@ without the macros (4,984.8 um2).
      - 0 router markers after eight passes, 1 h 55 min; SIGNOFF PASS with
        ``--record`` (29 passed) and with ``--release`` (30 passed)
      - ``eighth_route.rst``
+   * - 12
+     - e87b05f (the mend) with 05ec8d6; views 96b743d, record 538382b
+     - release 1.2: the read-ID and cone-test mend laid out from an empty
+       ``build/``; the global route's second incremental route stopped with
+       GRT-0116 and the stage was rerun with a final full route
+     - 82,774 (synthesis), 100,533 final (6,050 hold cells)
+     - 12,675.1
+     - +3.8 (sign-off, SS)
+     - 0 (sign-off, SS)
+     - +9.1 at FF, +17.6 at TT, +28.6 at SS (sign-off)
+     - 0
+     - 0 router markers after seven passes, 2 h 35 min; SIGNOFF FAIL with
+       ``--record`` on the setup goal alone (28 passed)
+     - ``ninth_route.rst``
