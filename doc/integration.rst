@@ -7,12 +7,14 @@ on the west and primitive setup on the east. The ports and registers are
 specified in the interface note, and the block's structure in the design
 specification.
 
-These notes are for release 1.1 (run record *Eighth route*, run 11): the
-views come from that run's final database, and figures marked *run 11* are
-from it. Release 1.0's figures (run 8) are in the run record *Sixth
-route*; where a figure of 1.0 changed, the table gives both. The one figure
-marked *run 6* comes from the run record *Fourth route*. Release 1.1 changed
-no port, pin, budget or outline, and the LEF is the same file as 1.0's.
+These notes are for release 1.2 (run record *Ninth route*, run 12): the
+views come from that run's final database, and figures marked *run 12* are
+from it. Release 1.1's figures (run 11) are in the run record *Eighth
+route*; where a figure of 1.1 changed, the table gives both. The one figure
+marked *run 6* comes from the run record *Fourth route*. Release 1.2 changed
+the RTL but no port, pin, budget or outline. The LEF's pins are those of
+releases 1.0 and 1.1, and its blanket obstruction on every layer starts at
+y = 1.021 um instead of 0.229 um.
 
 Views
 -----
@@ -126,8 +128,8 @@ views give it as the clock pin's minimum and maximum clock-tree path, without
 a driver on the pin. Each SDC states the mean arrival at the registers with
 BUFx4_ASAP7_75t_R driving the pin, and the late and early arrival at the
 register nearest that mean. Sign-off holds the port registers within 5% of
-the period of the mean at every corner (47.05 ps for ``clk``); in run 11 the
-farthest is 34.4 ps ahead of it at SS (36.0 ps in run 8).
+the period of the mean at every corner (47.05 ps for ``clk``); in run 12 the
+farthest is 21.6 ps from it at SS by sign-off's reading (34.4 ps in run 11).
 
 The Liberty insertion below is the range over the rising and falling edges
 that ``make views`` reads back from the views. It spans every clock pin
@@ -146,42 +148,43 @@ the read-back's range starts at the rising edge's 356.9 ps.
      - FF
      - Source
    * - ``clk``, mean arrival at the registers (functional SDC)
-     - 420.0 ps
-     - 252.7 ps
-     - run 11, final database, extracted (run 8: 420.4 and 253.7 ps)
+     - 411.8 ps
+     - 248.9 ps
+     - run 12, final database, extracted (run 11: 420.0 and 252.7 ps)
    * - ``clk``, mean arrival at the registers (shift SDC)
-     - 414.8 ps
-     - 252.3 ps
-     - run 11, final database, extracted (run 8: 415.4 and 252.7 ps)
+     - 412.2 ps
+     - 250.8 ps
+     - run 12, final database, extracted (run 11: 414.8 and 252.3 ps)
    * - ``clk``, insertion in the Liberty views
-     - 332.4 to 545.7 ps
-     - 198.8 to 316.2 ps
-     - run 11, final views, read back by ``make views``
+     - 312.6 to 526.5 ps
+     - 188.1 to 314.3 ps
+     - run 12, final views, read back by ``make views`` (run 11: 332.4 to
+       545.7 and 198.8 to 316.2 ps)
    * - ``pclk``, mean arrival at the registers
-     - 90.8 ps
+     - 89.8 ps
      - 54.3 ps
-     - run 11, final database, extracted (run 8: 90.4 and 54.1 ps)
+     - run 12, final database, extracted (run 11: 90.8 and 54.3 ps)
    * - ``pclk``, insertion in the Liberty views
-     - 65.5 to 82.7 ps
-     - 40.6 to 53.6 ps
-     - run 11, final views, read back by ``make views``
+     - 68.2 to 81.2 ps
+     - 41.7 to 52.2 ps
+     - run 12, final views, read back by ``make views`` (run 11: 65.5 to
+       82.7 and 40.6 to 53.6 ps)
    * - Port registers off the mean
-     - -38.7 to +27.5 ps
+     - -11.6 to +24.4 ps
      - not recorded
-     - run 11, routed, our ECO stage (run 8: -40.3 to +15.8 ps)
+     - run 12, routed, our ECO stage (run 11: -38.7 to +27.5 ps)
 
-Run 11's final database is its routed one, with the ECO's repair off. One
-port register (``u_r_in.input_beat_q[310]_reg``) sits 38.7 ps ahead of the
-mean at SS by our ECO stage's reading and 34.4 ps by sign-off's, inside
-sign-off's bound. In run 6 every other port register lay within 21.1 ps of
-the mean; the lists of runs 8 and 11 were not written.
+Run 12's final database is its routed one, with the ECO's repair off. Its
+1,162 port registers lie from 11.6 ps ahead of the mean to 24.4 ps after it
+at SS by our ECO stage's reading, and within 21.6 ps by sign-off's, inside
+sign-off's bound.
 
 Port budgets
 ------------
 
 A budget is the time that the outside may take, counted from the mean clock
 arrival at the block's registers, which the port registers follow to within
-34.4 ps in run 11. An input may arrive up to its budget
+21.6 ps in run 12. An input may arrive up to its budget
 after that arrival, and an output is captured no earlier than its budget
 before the next one. Every minimum is 0, so an input must hold until the mean
 arrival, and an output changes no earlier than it.
@@ -284,13 +287,13 @@ with one of each net every 5.4 um. The LEF obstructs M1 to M9, so the top
 must not route over the block.
 
 The supply pins are the M9 straps of VDD and VSS, which run over the height of
-the core (31 of each net in runs 8 and 11). The top's grid joins them on M9.
+the core (31 of each net in runs 8, 11 and 12). The top's grid joins them on M9.
 
 .. list-table::
    :header-rows: 1
    :widths: 34 22 22 22
 
-   * - Figure, run 11
+   * - Figure, run 12
      - VDD
      - VSS
      - Note
@@ -307,14 +310,14 @@ the core (31 of each net in runs 8 and 11). The top's grid joins them on M9.
      - 0.62 points (4.3 mV)
      -
    * - Power on the sustained workload
-     - 100.3 mW
+     - 100.5 mW
      -
-     - typical corner, 80.8 mW of it in the macros (run 8: 100.5 mW)
+     - typical corner, 80.8 mW of it in the macros (run 11: 100.3 mW)
 
 The drop was measured with ideal supplies at every M9 pin shape, so the
 top's grid and bumps add their own drop to it. The requirement's 3% is for
 each rail from bump to cell, so the block's share leaves the top very
-little; run 8 gave the same drop at the precision shown. The power includes
+little; runs 8 and 11 gave the same drop on VDD at the precision shown. The power includes
 the specification's 4.0 mW for each fakeram7_64x256 and 2.5 mW for each
 vertex bank on top of their Liberty power.
 
@@ -361,13 +364,14 @@ the static drop rest on them and are estimates. The timing models' port arcs
 do not, since every port path ends or starts at a flip-flop.
 
 Flat timing at the top sees hold inside a block a few picoseconds worse than
-the block alone, so the block should leave the top a hold margin. Run 11
-leaves +11.7 ps at FF (``u_cull.g_pipe[0].u_pipe.u_fma.s2_carry[41]_reg/SI``,
-a scan step), +20.2 ps at TT and +23.1 ps at SS, in both modes, on top of
-the 8 ps hold uncertainty of the block's constraints (release 1.0: +4.7,
-+14.0 and +20.4 ps). The D pins, input-port paths and macro inputs were
-repaired to 25 ps at the global route and the scan steps to 15 ps, and the
-lowest D pin lies above the lowest scan step. The top should still time hold
-flat across the instances at FF and repair what it finds at the top, where
-it knows the clock skew between the instances; setup at SS leaves +29.6 ps
-(release 1.0: +3.2 ps).
+the block alone, so the block should leave the top a hold margin. Run 12
+leaves +9.1 ps at FF (``u_r_in.input_beat_q[2]_reg`` to
+``u_r_in.entry[1].beat_q[2]_reg``, a D pin), +17.6 ps at TT and +28.6 ps at
+SS, in both modes, on top of the 8 ps hold uncertainty of the block's
+constraints (release 1.1: +11.7, +20.2 and +23.1 ps). The D pins, input-port
+paths and macro inputs were repaired to 25 ps at the global route and the
+scan steps to 15 ps. The top should still time hold flat across the
+instances at FF and repair what it finds at the top, where it knows the
+clock skew between the instances. Setup at SS leaves +3.8 ps (release 1.1:
++29.6 ps), on input-port paths from ``axi_rdata`` that carry hold cells for
+the fast corner, so the top must give those inputs their full budget.
