@@ -2,7 +2,44 @@
 
 Groton-MFE is the meshlet fetch and culling front end of one graphics processing cluster of a mesh-shading GPU. It takes meshlet work items from task dispatch, reads each meshlet's descriptor from the cluster's L1 over an AXI4 read master, culls the meshlet against six frustum planes and its normal cone on two FP32 fused multiply-add pipes, gathers the vertex records of the survivors into eight vertex banks, and sends triangle pairs with their six vertex records to primitive setup. It is one flat block on ASAP7, timed at 941 ps (1.0625 GHz) at the SS corner, with ten SRAM macros. The RTL is Verilog, and the flow is our own Yosys and OpenROAD Tcl, one script per stage, driven by make.
 
-<img src="runs/route.png" width="300" alt="Final layout of run 11 (release 1.1): the eight vertex banks in two columns at the center, the index SRAM in the north-east and the queue SRAM at the south edge">
+<img src="runs/route.png" width="300" alt="Final layout of run 12 (release 1.2): the eight vertex banks in two columns at the center, the index SRAM in the north-east and the queue SRAM at the south edge">
+
+## Release 1.2
+
+Release 1.2 mends two faults of the RTL against the interface note. A beat on ID 0 or on a vertex-record ID that arrived before the AR handshake of a read on that ID was taken as the read's answer, and the cone test did not cull when `p` was -0. The block now judges each such beat against the handshakes before its arrival and carries the judgement with the beat, and a zero `p` of either sign passes `p >= 0` (e87b05f). The bench gained tests of both faults, which failed on release 1.1's RTL (1821579). The block was laid out again from the RTL at release 1.1's outline, pins, limits and flow, but for one change to the global-route stage, which now routes every net again after its repair rounds (05ec8d6), since run 12's incremental route had stopped with congestion. The run record is [runs/ninth_route.rst](runs/ninth_route.rst). The interface note, the integration notes and the design specification also say more about clocks through a reset, register read timing, read order and error status (ca16ba9, e3cbc74), with no change to the design.
+
+Release 1.2 is **not signed off**. Every requirement is met, but setup at SS is +3.8 ps against this release's own goal of 15 ps, which stands in `signoff/pending`. The recorded run, `make signoff THREADS=8` on 96b743d, gave `SIGNOFF FAIL mfe (not signed off): 28 passed; failed: goals` before the row was added, with every own script passing beside it, and wrote `runs/signoff.csv` (538382b). The release run, `make signoff THREADS=8 RELEASE=1` on 538382b, follows the record. The design is run 12: the mended RTL built with `make views THREADS=8` from an empty `build/`, with 05ec8d6 pulled in after the first global route failed. The stages that made the design took 4 h 19 min; the failed global route took 49 min more, and the views were written 5 h 33 min after the start.
+
+| Figure | Release 1.1 (run 11) | Goal of 1.2 | Release 1.2 (run 12) | State |
+|---|---|---|---|---|
+| Standard-cell area (`cell_area_um2`) | 16,293 um2 | at most 1% more (16,456 um2) | 16,398 um2 | met |
+| Power on the sustained workload (`power_mw`) | 100.31 mW | at most 1% more (101.31 mW) | 100.53 mW | met |
+| Setup at SS, both modes | +29.6 ps | at least +15 ps | +3.8 ps (`axi_rdata[84]` to `u_r_in.input_beat_q[84]_reg`, an input-port path through three hold cells) | missed, pending |
+| Hold at FF, both modes | +11.7 ps | at least +8 ps | +9.1 ps (`u_r_in.input_beat_q[2]_reg` to `u_r_in.entry[1].beat_q[2]_reg`) | met |
+
+Every figure of release 1.2 in the two tables is from its recorded run (`runs/signoff.csv`, 96b743d) or our own scripts beside it, unless the row says otherwise.
+
+| Target | Requirement | Release 1.1 (run 11) | Release 1.2 (run 12) | State |
+|---|---|---|---|---|
+| Read IDs and the cone test | as the interface note says | early beats taken as answers; `p` = -0 not culled | the bench's early-beat and cone tests pass on the RTL and on both netlists (gatesim) | met |
+| Main clock, setup at SS, 5% OCV, 30 ps uncertainty | 941 ps | +29.6 ps at SS; +154.8 ps at TT, +201.6 ps at FF; shift +145.8 ps at SS | +3.8 ps at SS; +157.5 ps at TT, +222.0 ps at FF; shift +163.1 ps at SS | met |
+| Hold at SS, TT and FF, 8 ps uncertainty | no violation | +23.1, +20.2, +11.7 ps, both modes | +28.6, +17.6, +9.1 ps, both modes | met |
+| Clock-pin slew | at most 60 ps at the typical corner | 39.2 ps | 38.8 ps | met |
+| Port registers against the mean clock arrival | 5% of the period (47.1 ps) | 34.4 ps | 21.6 ps at SS | met |
+| Sustained workload (40% culled) | at least 1.5 triangles a cycle | 1.616 | 1.616; gatesim passes on both netlists | met |
+| Fill and pair latency | at most 4 and 8 cycles | 3 and 3 to 8 | 3 and 3 to 8, on the RTL and the final netlist | met |
+| Outline | 4:3, 46% starting utilisation | die 170.100 x 227.352 um | the same | met |
+| SLVT share | at most 25% of cells | 0.42% | 530 of 100,533 cells (0.53%) | met |
+| Size | about 80,000 synthesised | 81,558 synthesised, 99,129 final | 82,774 synthesised, 100,533 final (6,050 hold cells) | estimate corrected |
+| Static IR drop | at most 3% per rail | 2.76% VDD, 2.38% VSS | 2.76% (19.4 mV) VDD, 2.38% (16.7 mV) VSS, worst at banks 3 and 7 | met |
+| Routing | no violations | 0 markers after eight passes, 1 h 55 min | 0 markers after seven passes, 2 h 35 min at 8 threads, 37.5 GB | met |
+| DRC, LVS | clean | pass | sign-off drc (83 of 414 windows, as the command draws them) and lvs pass | met |
+| Slew, capacitance, port buffers | Liberty's limits, a buffer at each port | pass | sign-off electrical passes | met |
+| Four-state run after reset | no control output unknown | pass | passes on the RTL and the final netlist | met |
+| Final netlist against the RTL | proved equal | 521 outputs, 20,946 registers | sign-off equiv and rtl pass (20,959 registers), and gatesim | met |
+| Scan shift through every chain | every chain flushes | 8 chains | 8 chains at their expected length (2,980 or 2,981, and 81) and polarity on the final netlist; the bad case fails | met |
+
+What the figures rest on, and what was not run: as for release 1.1, the macro views are typical only, sign-off's DRC deck ran on 83 of 414 windows, and the ECO's own repair is off. The setup loss came with the new RTL's placement and the final full route: at the global route the stage read +8.0 ps after repair against run 11's +13.3 ps, and the port paths that carry hold cells for the fast corner are the worst at SS. No ECO was tried on run 12. The LEF's blanket obstruction now starts at y = 1.021 um instead of 0.229 um; its pins are unchanged.
 
 ## Release 1.1
 
@@ -75,9 +112,9 @@ What the figures rest on, and what was not run: the SRAM and register-file views
 
 ## RTL freeze
 
-The RTL is frozen at commit 791e61d. At 46% starting utilisation and 4:3, taller than wide, it gave a core of 167.940 x 224.100 um (width x height) inside a die of 170.100 x 227.352 um, which is the outline from now on: the floorplan takes it as a number and stops if the die moves. The flat block's sign-off timing is its flat timing: there is no hierarchy of hardened partitions.
+The RTL was frozen at commit 791e61d, and release 1.2 changed it (e87b05f) to mend the two faults above, at the same outline, ports and limits. At 46% starting utilisation and 4:3, taller than wide, it gave a core of 167.940 x 224.100 um (width x height) inside a die of 170.100 x 227.352 um, which is the outline from now on: the floorplan takes it as a number and stops if the die moves. The flat block's sign-off timing is its flat timing: there is no hierarchy of hardened partitions.
 
-`signoff/pending` was empty at release 1.0 and is empty at release 1.1.
+`signoff/pending` was empty at releases 1.0 and 1.1. At release 1.2 it holds one row, the setup goal above.
 
 Runs and their records are in [runs/](runs/runs.rst). The design is specified in [doc/spec.rst](doc/spec.rst), its ports and registers in [doc/interface.rst](doc/interface.rst), the review of the plan in [doc/design_review.rst](doc/design_review.rst), and the notes for the top-level owner in [doc/integration.rst](doc/integration.rst).
 
@@ -91,7 +128,7 @@ The project needs the machine's `signoff` command, which is its sign-off: only `
 |---|---|
 | `bash .ci/run` | The test command: sign-off's lock, design, bench, mutants and coverage checks, the generated cases and our own checks on the RTL, the flow through global placement with its checks, and the early sign-off |
 | `make place` | Synthesis, floorplan, power grid, scan flop replacement, placement with repair (`build/mfe/`) |
-| `make signoff` | The whole flow from synthesis to GDS and the views (`build/views`), then the sign-off command with `--record` and our own scripts on the final design beside it; `RELEASE=1` runs the release bars instead of recording, after a recorded run. Run 11 (release 1.1) took 3 h 7 min from an empty `build/` to the views at 8 threads, 36 min for the recorded sign-off and 34 min for the release run (run 8: 3 h 48 min and 35 min). Keep `THREADS` the same for every make in one build: a stage runs again when its command or its inputs change, and the thread count is part of the command. The ECO's repair is off unless `ECO_REPAIR=1` is given, since its route has not converged; it needs the machine to itself (38.5 to 40.0 GB at the detailed route's peak) |
+| `make signoff` | The whole flow from synthesis to GDS and the views (`build/views`), then the sign-off command with `--record` and our own scripts on the final design beside it; `RELEASE=1` runs the release bars instead of recording, after a recorded run. Run 12 (release 1.2) took 4 h 19 min from an empty `build/` to the views at 8 threads, not counting its failed global route, and 54 min for the recorded sign-off (run 11: 3 h 7 min and 36 min). Keep `THREADS` the same for every make in one build: a stage runs again when its command or its inputs change, and the thread count is part of the command. The ECO's repair is off unless `ECO_REPAIR=1` is given, since its route has not converged; it needs the machine to itself (38.5 to 40.0 GB at the detailed route's peak) |
 | `make views` | The hand-off views from the final database, one session for each corner, the stand-alone SDCs for each mode and corner, and their read-back (`views-check`, with the bad case `views-check-bad` that must fail) |
 | `make hold-loss` | Hold slack at FF for each endpoint on the global-route database and on the routed extraction, and what the detailed route took from each (`hold-loss-bad` must fail) |
 | `make hold-classes` | The final database's hold buffers counted by where their chains end (scan steps on one leaf or across leaves, D pins behind a clock gate or not, ports, macro inputs) in `build/mfe/reports/hold_classes.txt`; `hold-classes-bad` must fail |
@@ -104,6 +141,6 @@ The project needs the machine's `signoff` command, which is its sign-off: only `
 | `make model` | The Murphi models of the gather and sequencer protocols |
 | `make cases` | Regenerates `tests/cases/` from the reference model |
 
-Each release is rebuilt and released again with `make signoff THREADS=8 RELEASE=1` in a clean clone of its release commit with an empty `build/`: release 1.1 from 6a50ca4 (or f2ddadd, whose flow and design files are the same), release 1.0 from 39b74c8 (or 3e013b7). A release commit holds its own record and views, so the sign-off run compares the rebuilt design with that release's figures; 1.0's flow files differ from 1.1's, and are read from 1.0's commit.
+Each release is rebuilt and released again with `make signoff THREADS=8 RELEASE=1` in a clean clone of its release commit with an empty `build/`: release 1.2 from 538382b (or 96b743d, whose flow and design files are the same), release 1.1 from 6a50ca4 (or f2ddadd, whose flow and design files are the same), release 1.0 from 39b74c8 (or 3e013b7). A release commit holds its own record and views, so the sign-off run compares the rebuilt design with that release's figures; 1.0's flow files differ from 1.1's, and are read from 1.0's commit.
 
 `build/` should be a link to a folder outside the checkout (for example under `/var/cache`), so that runs keep their results and clean checkouts start empty.
