@@ -158,7 +158,19 @@ four-state runs, both latencies, SLVT at 0.53%, the scan shift of all eight
 chains with its bad case, and the 48 floorplan and scan checks). Setup at SS
 misses release 1.2's own goal of 15 ps by 11.2 ps; the requirement, 941 ps,
 is met. The goal stands in ``signoff/pending`` with its figure, and the
-release run was made with that row (538382b).
+release run, ``make signoff THREADS=8 RELEASE=1`` on 538382b, was made with
+that row in 51 min:
+
+.. code-block:: text
+
+   FAIL  goals        5 of 6 items passed, 0 s
+           fail setup_slack_ns: 0.003821 (at least 0.015) [open: +3.8 ps at SS in run 12 ...]
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF FAIL mfe (not signed off): 29 passed; failed: goals; not applicable: frozen, antenna, levels, faults
+
+The release bars allow nothing open, so release 1.2 is not signed off. The
+figures equal the record's, the views were rebuilt equal, and our own
+scripts passed again.
 
 .. list-table::
    :header-rows: 1

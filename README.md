@@ -8,7 +8,7 @@ Groton-MFE is the meshlet fetch and culling front end of one graphics processing
 
 Release 1.2 mends two faults of the RTL against the interface note. A beat on ID 0 or on a vertex-record ID that arrived before the AR handshake of a read on that ID was taken as the read's answer, and the cone test did not cull when `p` was -0. The block now judges each such beat against the handshakes before its arrival and carries the judgement with the beat, and a zero `p` of either sign passes `p >= 0` (e87b05f). The bench gained tests of both faults, which failed on release 1.1's RTL (1821579). The block was laid out again from the RTL at release 1.1's outline, pins, limits and flow, but for one change to the global-route stage, which now routes every net again after its repair rounds (05ec8d6), since run 12's incremental route had stopped with congestion. The run record is [runs/ninth_route.rst](runs/ninth_route.rst). The interface note, the integration notes and the design specification also say more about clocks through a reset, register read timing, read order and error status (ca16ba9, e3cbc74), with no change to the design.
 
-Release 1.2 is **not signed off**. Every requirement is met, but setup at SS is +3.8 ps against this release's own goal of 15 ps, which stands in `signoff/pending`. The recorded run, `make signoff THREADS=8` on 96b743d, gave `SIGNOFF FAIL mfe (not signed off): 28 passed; failed: goals` before the row was added, with every own script passing beside it, and wrote `runs/signoff.csv` (538382b). The release run, `make signoff THREADS=8 RELEASE=1` on 538382b, follows the record. The design is run 12: the mended RTL built with `make views THREADS=8` from an empty `build/`, with 05ec8d6 pulled in after the first global route failed. The stages that made the design took 4 h 19 min; the failed global route took 49 min more, and the views were written 5 h 33 min after the start.
+Release 1.2 is **not signed off**. Every requirement is met, but setup at SS is +3.8 ps against this release's own goal of 15 ps, which stands in `signoff/pending`. The recorded run, `make signoff THREADS=8` on 96b743d, gave `SIGNOFF FAIL mfe (not signed off): 28 passed; failed: goals` before the row was added, with every own script passing beside it, and wrote `runs/signoff.csv` (538382b). The release run, `make signoff THREADS=8 RELEASE=1` on 538382b (51 min), gave `SIGNOFF FAIL mfe (not signed off): 29 passed; failed: goals`, with the record 17 of 17, the figures of the record, the three views rebuilt equal, and the setup goal open; the release bars allow nothing open. Our own scripts passed beside both runs. The design is run 12: the mended RTL built with `make views THREADS=8` from an empty `build/`, with 05ec8d6 pulled in after the first global route failed. The stages that made the design took 4 h 19 min; the failed global route took 49 min more, and the views were written 5 h 33 min after the start.
 
 | Figure | Release 1.1 (run 11) | Goal of 1.2 | Release 1.2 (run 12) | State |
 |---|---|---|---|---|
